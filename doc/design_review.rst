@@ -1,0 +1,132 @@
+========================
+Crocus-DRE design review
+========================
+
+The plan was reviewed against the block specification before any design work, by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. The review recomputed and confirmed the
+reconstruction for single and double loss with the reset member table, forwarding at distances 1 to 4, 224 read-port
+cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
+early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
+revised plan found faults 10 to 13. Every fault below is fixed in the Crocus-DRE specification.
+
+Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A change of hold_req during a switch turns both enables on. With hold_req high from 1 to 26 ns, the full side
+       enables again at 46.8 ns while the hold side enables at 55 ns, and the switched clock has a low phase of
+       1.175 ns.
+     - serious
+     - hold_req is synchronized once into a select register that changes only while the switch is idle, and each
+       side enables only after it has seen the other side's enable off.
+     - switch netlist simulation with hold_req pulses of 1 to 150 ns at random phases, asserting that both enables
+       are never on together and no phase is under 4.25 ns. Bench run switch.
+   * - 2
+     - The 4.25 ns pulse limit is only 5 ps below half a clk_full period (4.255 ns). Unequal rise and fall delays of
+       the port buffer (35 ps on sg13g2_buf_4 at slow) or of an AND-OR or mux2 (18 to 82 ps) shorten one phase in
+       every full-rate cycle of a delay-annotated simulation.
+     - serious
+     - The paths from the clock ports to the switch output are matched inverting stages with equal loads, kept
+       dont_touch and sized for at most 5 ps of distortion at every corner.
+     - switch netlist simulation without delays and with SDF at slow, typical and fast, reporting the shortest
+       high and low phase.
+   * - 3
+     - rst_core_n released through a clk_core synchronizer deadlocks, because resetting the switch stops clk_core
+       and the synchronizer gets no edge. Applied directly to the enable registers instead, a reset 1 ns after a
+       clk_full rising edge cuts a 1.5 ns pulse.
+     - serious
+     - Each side of the switch is reset through its own synchronizer in clk_full or clk_hold, at its own edges, and
+       the switch is forced to clk_full. clk_core and clk_cfg run on through a core reset.
+     - four-state reset simulation with rst_core_n at its minimum length in each phase of clk_full, checking that
+       clk_core restarts, no pulse is short and a register read during the core reset completes. Bench run resets.
+   * - 4
+     - The readout checked for buffer room once and then sent 32 reads. With recon_tready low from cycle 7, words
+       0 to 5 fill the six entries by cycle 12 and words 6 to 31 are lost.
+     - serious
+     - One credit per buffer entry, taken by each readout read and returned by each transfer on recon_*. Without a
+       credit the read port goes back to ingest.
+     - bench run backpressure, with recon_tready low for 40 cycles from a sector's first word and random
+       backpressure after, and an assertion that the buffer never overflows.
+   * - 5
+     - rst_cfg_n changes the member table under a slot in flight. With c\ :sub:`2` loaded as 0x1D, beats 0 to 15 of
+       member 2 are scaled by 0x1D and beats 16 to 31 by the reset value 0x04, and half the sector is wrong with no
+       error.
+     - serious
+     - The core works from its own copy of the member table, loaded only while no slot is allocated and the
+       register block is out of reset. No slot is allocated while the register block is in reset.
+     - bench run resets, with a non-default table and rst_cfg_n at its minimum length in every cycle of one slot's
+       ingest. Bench run backtoback, with the table rewritten mid-slot. Both are checked against the model with the
+       old table.
+   * - 6
+     - The slot context was reused before the last words were rebuilt. Freed when the read of word 31 is sampled and
+       allocated again one cycle later, slot 3 takes the next descriptor's a, b and tag while words 30 and 31 are
+       still in A, X and reconstruct. Two complete slots read back to back mix coefficients the same way.
+     - serious
+     - The readout copies a, b and the tag and carries them with every word, the output buffer stores the tag and
+       last flag beside the data, and the slot is freed when its last word enters the output buffer.
+     - bench run backtoback, with the descriptor queue kept full, a different coefficient set and tag on every
+       descriptor and completions spread over all 16 slots, every word and recon_tuser checked. Bench run workload.
+   * - 7
+     - Macro rows 2 and 3 cannot abut. The macro has 906 Metal2 shapes ending 0.03 um inside its pinless edge, so a
+       mirrored neighbour puts them 0.06 um apart against the 0.21 um Metal2 spacing, and NWell shapes reach that edge
+       too.
+     - serious
+     - A 5 um gap between rows 2 and 3 under a placement blockage.
+     - kit DRC on the GDS of the placed macros at the first floorplan. Floorplan check of the smallest
+       macro-to-macro distance.
+   * - 8
+     - One-cycle core events are lost at registers on clk_cfg, which sees every other clk_core edge. Sectors retire
+       every 224 cycles, an even number, so a sector counter sees every sector or none.
+     - moderate
+     - Events are counted and latched on clk_core, and the register block reads them over the timed 2:1 paths. A
+       clear from the register block is applied in exactly one clk_core cycle.
+     - bench run events, with two retirements and two errors an odd number of cycles apart, counters and causes
+       checked against the model.
+   * - 9
+     - The 144 fabric pins do not fit the 70 um spine. At two Metal2 tracks (0.96 um) each they need 138 um, and the
+       south edge carries 27 more pins beside them.
+     - moderate
+     - Each fabric bus has a pin region of about 150 um centred on the spine, and the north and south margins fan
+       the bits into the spine.
+     - pin placement on the first floorplan. Floorplan check of pin sides. Bench run fabric.
+   * - 10
+     - After a core reset, completions of reads sent before the reset were taken as data for new slots. A slot
+       with reads outstanding is reset, the next descriptor gets the same slot number, and the old beats are added
+       into its banks.
+     - serious
+     - Flush handshake. rst_core_n sets cmd_flush, which stops allocation and discards every beat, until the
+       drive-port switch answers with cpl_flush_done once every earlier read has returned or been dropped.
+     - bench run resets, with rst_core_n in mid-traffic, reads outstanding and their beats returned after the
+       release. Bench run resets_together. Four-state reset simulation.
+   * - 11
+     - The west and east neighbours must be synchronous to clk_core at both rates and through every switch, but the
+       block did not output clk_core. A neighbour on clk_full loses every transfer timing in the hold mode and during
+       a switch.
+     - serious
+     - Output port clk_core_out, taken from the core clock tree through a clock buffer.
+     - bench run switch, with every stream driven and sampled on clk_core_out. Pin placement.
+   * - 12
+     - Descriptors queued during a register reset were rebuilt with the reset coefficients. A descriptor for set 3
+       waiting in the queue is allocated right after rst_cfg_n rises and gets A = 1, B = 0 instead of the values that
+       firmware had loaded, with no error.
+     - serious
+     - CTRL.ENABLE, cleared by rst_cfg_n. The sequencer allocates only while it is 1, so queued descriptors wait
+       until firmware has reloaded the tables and set it.
+     - bench run resets, with descriptors queued during rst_cfg_n and a check that no slot is allocated before
+       CTRL.ENABLE is set again.
+   * - 13
+     - An asynchronous rst_cfg_n could reset the coefficient sets in the cycle in which the sequencer copied them
+       into a slot being allocated, leaving a mix of old and reset values or an unsettled value in the slot.
+     - serious
+     - rst_cfg_n is synchronized into clk_core. Allocation and the member-table copy stop first, and the register
+       block is reset two clk_core cycles later.
+     - bench run resets, with rst_cfg_n at its minimum length in every cycle of an allocation. Bench run
+       resets_together. Four-state reset simulation.

@@ -1,0 +1,829 @@
+========================
+Crocus-DRE specification
+========================
+
+Crocus-DRE rebuilds the sectors of a lost RAID-6 member from the surviving members of its stripe. It is the
+degraded-read engine of a flight-recorder array controller and is built as one flat block, ``crocus_dre``, in IHP
+SG13G2 at 117.5 MHz. Host read descriptors enter on the west edge and member read commands leave on the east edge.
+The returned member data is accumulated into P and Q syndromes held in eight two-port SRAM macros, and the rebuilt
+sector leaves on the west edge in host order. The block keeps running at 50 MHz from a hold-up oscillator after a
+power failure, so that reconstructions in flight can finish on the hold-up capacitors.
+
+Every port, register and data format is specified in the Crocus-DRE interface specification. This document gives the
+design behind them, with its floorplan, clocking and budgets.
+
+
+Function
+========
+
+Stripes and syndromes
+---------------------
+
+A stripe has up to eight members, numbered 0 to 7. Each member m has a Q coefficient c\ :sub:`m` and a P enable
+p\ :sub:`m` in the member table. The reset values describe the usual layout, in which members 0 to 5 hold data with
+c\ :sub:`m` = g\ :sup:`m` and p\ :sub:`m` = 1, member 6 holds P and member 7 holds Q. Here g = 0x02 in GF(2\ :sup:`8`)
+with the polynomial 0x11D. Firmware can load any other table.
+
+Each data byte D returned by member m adds p\ :sub:`m`\ ·D to the P syndrome and c\ :sub:`m`\ ·D to the Q syndrome of
+the same byte position. Once every surviving member has been read, each output byte is a·P xor b·Q. The pair (a, b)
+comes from one of 16 coefficient sets, which firmware loads for each pattern of lost members. The exact arithmetic is
+given in the interface specification, section Arithmetic.
+
+Data flow
+---------
+
+A host descriptor names a stripe sector, the members to read, a coefficient set and a host tag. The sequencer
+allocates one of 16 sector slots to it, takes a snapshot of the set's a and b and of the tag, and sends one member
+read command for each surviving member in ascending member order. The drive-port switch returns each member read as
+32 beats of 128 bits on the completion stream, tagged by slot and member. Beats of different reads interleave in any
+order.
+
+Each beat is scaled by its member's coefficient and added into the P and Q banks by read-modify-write. Each bank is
+four macros wide, so one bank word holds one 16-byte beat. The word for beat k of slot s is {s, k}, which gives each
+slot exactly 32 words and each bank exactly 512. Flop bitmaps record which members have finished and which words have
+been written.
+
+A slot is complete when every surviving member has finished. The readout takes complete slots in allocation order,
+which is host order, and reads the 32 words of each from both banks. It rebuilds each byte as a·P xor b·Q and passes
+the words to a six-entry output buffer in front of the reconstructed stream. The slot is freed when its last word
+enters the buffer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 48 12
+
+   * - Unit
+     - Module
+     - Work
+     - Cells (estimate)
+   * - register block
+     - ``dre_regs``
+     - AXI4-Lite slave on clk_cfg, control, status, member table, 16 coefficient sets, interrupt enables
+     - 1,600
+   * - event counters
+     - ``dre_events``
+     - sector, error and stall counters and interrupt causes, kept on clk_core
+     - 400
+   * - descriptor input
+     - ``dre_desc_in``
+     - skid buffer, four-entry FIFO, descriptor checks
+     - 800
+   * - sequencer
+     - ``dre_sequencer``
+     - slot allocation, slot context with a, b and tag, member commands, retire FIFO, flush, core copy of the member
+       table
+     - 2,300
+   * - completion front
+     - ``dre_cpl_in``
+     - skid buffer, T stage, 128 beat counters, 16 x 8 member-done bitmap, 16 x 32 word-arrival bitmap, protocol
+       checks, forwarding compares, read-port arbitration
+     - 5,100
+   * - bank slice (four)
+     - ``dre_slice``
+     - 32 bits of the P and Q read-modify-write with forwarding, four ingest multipliers, four reconstruct columns, two
+       SRAM wrappers
+     - 4 x 2,300
+   * - readout
+     - ``dre_readout``
+     - head-slot selection, word counter, read request register, output credits
+     - 600
+   * - output buffer
+     - ``dre_out_buf``
+     - six entries with fall-through head
+     - 1,200
+   * - fabric stages
+     - ``dre_fabric_stage``
+     - two 144-bit stages on clk_fab
+     - 300
+   * - clocks and resets
+     - ``dre_clock_switch``, ``dre_clock_mux``, ``dre_clock_gate``, ``dre_clock_buf``, ``dre_sync``,
+       ``dre_reset_sync``
+     - clock switch, test clock muxes, clk_cfg gate, forwarded clock, synchronizers
+     - 100
+
+The units add up to about 21,600 synthesized cells, of which about 6,400 are flip-flops. Placement repair, hold
+buffers at the SRAM inputs, tie cells and the clock tree bring this to about 30,000 placed cells. The GF(2\ :sup:`8`)
+multiplier (``dre_gf_mul``) and the SRAM wrapper (``dre_sram_2p``) are used inside the slices.
+
+The SRAM is RM_IHPSG13_2P_512x32_c2_bm_bist. Macro k of a bank holds bits [32k+31:32k] of every word, that is bytes
+4k to 4k+3. Port A writes and port B reads. The bit masks are tied high, the BIST inputs are tied low, and A_DLY and
+B_DLY are tied high as the macro's datasheet requires.
+
+
+Read-modify-write pipeline
+==========================
+
+Stages
+------
+
+Completion beats (ingest) and readout words share one pipeline of five stages. One operation enters the T stage per
+cycle, and the readout has priority over ingest, so the T stage is the resource that sets the throughput. Each slice
+keeps its own copy of the data registers, and the controls are broadcast from the completion front one stage ahead of
+use.
+
+For an ingest beat accepted on the completion stream in cycle 0, the stages fall in these cycles:
+
+=====  =====  ==========================================================================================
+Cycle  Stage  Work
+=====  =====  ==========================================================================================
+1      T      tag decode, beat counter, word-arrival bit, forwarding compares, member coefficient, address
+              into the register beside each macro
+2      R      read port samples the address at the end of the cycle, data scaled by c\ :sub:`m`
+3      A      SRAM access, DOUT into the old-value register
+4      X      new value = (first arrival ? 0 : forwarded or old value) xor contribution, into W
+5      W      write port samples W at the end of the cycle, copies kept in W2 and W3
+=====  =====  ==========================================================================================
+
+The read address is sampled at the end of R and the write at the end of W, so the read-modify-write turn is exactly
+three cycles.
+
+Forwarding
+----------
+
+A beat that reaches the same word within three cycles of an earlier beat would read a stale value from the macro. The
+X stage therefore takes the newest value from the write register or its delayed copies. With d the number of cycles
+between the two beats' T stages, the younger beat in X finds the older value as follows.
+
+==========  ==========================================================================  ======
+Distance    Older value when the younger beat is in X                                   Source
+==========  ==========================================================================  ======
+1           in W, not yet written                                                       W
+2           written at the end of the previous cycle, read too early to see it          W2
+3           written in the same cycle as the read, which the macro leaves undefined     W3
+4 or more   written before the read is sampled                                          SRAM
+==========  ==========================================================================  ======
+
+The selects are decoded in T and pipelined with the operation, and the nearest source wins when several match. The
+path in X is then one multiplexer and one XOR per bit, local to each slice. Only ingest writes are forwarding sources.
+Readout reads take forwarded values too, but write nothing.
+
+Word-arrival bit
+----------------
+
+The banks are never cleared. Instead, a word's arrival bit is set when the first beat for it passes T, and that first
+beat treats the old value as zero. A readout read of a word whose bit is still clear returns zero for P and Q. The
+bitmaps and beat counters of a slot are cleared when the slot is allocated.
+
+Readout
+-------
+
+The readout starts on the head slot of the retire FIFO as soon as that slot is complete. It uses the completion
+front's next-state completion flags, so it can start in the cycle after the last beat passes T. It copies the slot's a,
+b and tag into its own registers and carries them with each word through R, A and X to W. The reconstruct columns work
+combinationally on the W registers, and the output buffer stores the tag, the last-word flag and the sector error flag
+beside the data. Back-to-back readouts of two slots therefore never mix coefficients or tags. The slot returns to the
+free list when its word 31 enters the output buffer.
+
+Output credits
+--------------
+
+The readout holds one credit for each of the six output buffer entries. A readout read takes a credit and a handshake
+on the reconstructed stream returns one, and a credit returned in a cycle can be used by the read decided in that same
+cycle. A word whose read request is registered in cycle n appears at the buffer head in cycle n + 5, so the loop is
+six cycles long and six credits sustain one word per cycle. When no credit is left, the readout leaves the read port
+to ingest until a credit returns. Output backpressure therefore never drops a word and never stops ingest.
+
+Latency
+-------
+
+The latency is counted from the handshake of a slot's last completion beat (cycle 0) to the first cycle in which its
+word 0 is valid on the reconstructed stream. The slot is assumed to be at the head of the retire FIFO, with the read
+port and credits free.
+
+=====  =====================================================================
+Cycle  Event
+=====  =====================================================================
+0      last beat accepted
+1      T stage, member done, slot completion visible to the readout
+2      readout request register holds word 0 (T of the readout)
+3      R
+4      A
+5      X
+6      W, reconstruct, word 0 written into the output buffer
+7      recon_tvalid high with word 0
+=====  =====================================================================
+
+The latency is 7 cycles against the limit of 8. The spare cycle is small, so the output buffer presents its head
+entry directly, without a further register stage.
+
+Throughput
+----------
+
+A sector with s survivors needs 32·s ingest operations and 32 readout operations in the T stage, so it takes
+32·(s + 1) cycles. With six survivors this is 224 cycles, which is the target. The read port is then never idle while
+either side has work, which assumes that the drive-port switch offers a beat whenever cpl_tready is high and that
+recon_tready stays high. At 117.5 MHz a sector takes 1.91 us, which is about 269 MB/s of rebuilt data and 1.61 GB/s of
+completion data (86% of the completion port).
+
+With 16 slots, the engine keeps its full rate as long as the drive-port switch returns all reads of a sector within
+about 15 sector times (3,360 cycles, or 28.6 us at full rate), because one slot is always being read out.
+
+Reconstruct columns
+-------------------
+
+The top-level parameter ``RECON_COLUMNS`` sets the number of byte columns in the reconstruct path. The legal values
+are 8 and 16, and 16 is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - RECON_COLUMNS
+     - Words per cycle
+     - Cycles per sector (six survivors)
+     - Reconstruct cells (estimate)
+   * - 16
+     - 1
+     - 224
+     - 4,800
+   * - 8
+     - 1/2
+     - 256
+     - 2,600
+
+A column is two GF(2\ :sup:`8`) multipliers of about 150 cells each and an 8-bit XOR, about 300 cells. At 8 columns
+each word stays in W for two cycles while its two halves are rebuilt in turn, which adds a half-word selector and
+saves about 2,200 cells, 10% of the block. Only 16 columns meet the throughput target of 224 cycles, and the block is
+well under its cell limit of 60,000, so the saving is not taken.
+
+
+Clocks and modes
+================
+
+Clocks
+------
+
+==========  =================================  ===============  ============================================
+Clock       Source                             Period           Use
+==========  =================================  ===============  ============================================
+clk_full    port ``clk_full``                  8.51 ns          main oscillator, full-rate mode
+clk_hold    port ``clk_hold``                  20 ns            hold-up oscillator, asynchronous to clk_full
+clk_core    clock switch output                8.51 or 20 ns    every core register and the SRAM macros
+clk_cfg     clock gate on clk_core             17.02 or 40 ns   register block and AXI4-Lite
+clk_fab     port ``clk_fab``                   10 ns            the two fabric stages only
+clk_scan    port ``clk_scan``                  40 ns            scan shift only
+==========  =================================  ===============  ============================================
+
+The three modes close on one layout and one clock tree.
+
+=====  ================  =========  =======  =====================================================
+Mode   Switch selects    test_mode  scan_en  Clocks in use
+=====  ================  =========  =======  =====================================================
+full   clk_full          0          0        clk_core at 8.51 ns, clk_cfg, clk_fab
+hold   clk_hold          0          0        clk_core at 20 ns, clk_cfg, clk_fab
+shift  either            1          1        clk_scan on every tree
+=====  ================  =========  =======  =====================================================
+
+Full is the main mode. Each mode has its own constraint file and its own sign-off mode of the same name.
+
+Clock switch
+------------
+
+The clock switch (``dre_clock_switch``) is a glitch-free two-input multiplexer. The asynchronous request hold_req is
+synchronized by two flip-flops on clk_core into a select register, and the select register may change only while the
+switch is idle, that is while both sides have settled on the current selection. A switch therefore always completes
+before the next one starts, and a change of hold_req during a switch waits for it.
+
+Each side synchronizes the selection with two flip-flops on its own rising edge, synchronizes the other side's enable
+with two more, and updates its enable register on its own falling edge. A side turns its enable on only after it has
+seen the other side's enable off, so both enables are never on together. The output is a NAND of the two gated
+clocks, each gated by a NAND with its enable, built from kit cells. The paths from each clock port to the output are
+matched inverting stages with equal loads, kept dont_touch.
+
+Half a clk_full period is 4.255 ns, and no pulse of the switched clock may be shorter than 4.25 ns. This leaves 5 ps
+for duty-cycle distortion on the whole path from the port to the switch output, and the matched stages are sized for
+that at every corner.
+
+The time a switch takes follows from the synchronizers. From the change of the select register, the old side needs up
+to three of its periods to see it and half a period more to drop its enable. The new side then needs up to three of
+its periods to see that enable off, half a period to raise its own enable and half a period to its first rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 24 16 20
+
+   * - Direction
+     - Old side stops
+     - New side starts
+     - Total
+     - Longest clock gap
+   * - clk_full to clk_hold
+     - 3 x 8.51 + 4.26 = 30 ns
+     - 3 x 20 + 10 + 10 = 80 ns
+     - about 110 ns
+     - about 85 ns
+   * - clk_hold to clk_full
+     - 3 x 20 + 10 = 70 ns
+     - 3 x 8.51 + 4.26 + 4.26 = 34 ns
+     - about 105 ns
+     - about 45 ns
+
+Both directions complete within the limit of six clk_hold cycles (120 ns). Both oscillators must run during a switch.
+hold_ack reports the source in use once the switch has completed.
+
+Test clock multiplexers and clk_cfg
+-----------------------------------
+
+A test clock multiplexer (``dre_clock_mux``) after the switch selects clk_scan for the core tree while test_mode is 1,
+and a second one does the same in front of the clk_fab tree.
+
+clk_cfg is made by a kit clock gate (``dre_clock_gate``) on the core tree. Its enable is a core flip-flop that toggles
+every cycle, so clk_cfg rises on every other clk_core rising edge. In test mode the gate is held open by its test
+enable. The toggle is held at 0 while the register block is being reset, which stops clk_cfg for that time. Paths
+between clk_core and clk_cfg are synchronous and are timed in one clk_core period. Paths within clk_cfg have the full
+clk_cfg period.
+
+The port ``cfg_phase`` carries the toggle. It is high in the clk_core cycle that ends on a clk_cfg rising edge, so a
+register-bus master running on the core clock can find the clk_cfg edges.
+
+The port ``clk_core_out`` is the core tree clock, taken from the tree and driven out through a clock buffer
+(``dre_clock_buf``). The neighbours on the west and east edges run from it, so that they stay synchronous to clk_core
+at both rates and through every switch. In shift mode it carries clk_scan.
+
+Uncertainty and derates
+-----------------------
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty is 50 ps.
+
+==========  ====================  ====================
+Clock       Setup uncertainty     Hold uncertainty
+==========  ====================  ====================
+clk_core    0.255 ns (full),      0.05 ns
+            0.6 ns (hold)
+clk_cfg     0.51 ns (full),       0.05 ns
+            1.2 ns (hold)
+clk_fab     0.3 ns                0.05 ns
+clk_scan    1.2 ns                0.05 ns
+==========  ====================  ====================
+
+Timing applies 5% on-chip variation derates. Setup is checked at the slow corner (1.08 V, 125 C), and hold at the slow
+and fast corners, in every mode.
+
+Clock-domain crossings
+----------------------
+
+Data never crosses between clk_fab and the other clocks. The only asynchronous crossings are hold_req, the release of
+rst_core_n and rst_fab_n, the assertion and release of rst_cfg_n, and the signals inside the clock switch. Each goes
+through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``).
+
+
+Resets
+======
+
+Reset behaviour
+---------------
+
+Each reset is asserted at an asynchronous input and released through a synchronizer in the clock domain that it
+clears. No port accepts a transfer while the logic behind it is in reset.
+
+rst_core_n clears the core, the sequencer, the slots, the output buffer and the event counters. It also forces the
+clock switch to clk_full through its own synchronizers in clk_hold and clk_full, so clk_core and clk_cfg keep running
+through a core reset. After the release the switch follows hold_req again. The core leaves reset with the flush
+request raised, as described below.
+
+rst_cfg_n restores the registers to their reset values and clears CTRL.ENABLE. It is not applied to the register
+block directly. It is first synchronized into clk_core, which stops slot allocation and freezes the core copy of the
+member table, and clk_cfg stops. Two clk_core cycles after the synchronized request the register block is reset.
+Slots in flight keep
+their a, b and the core copy of the member table, and run to completion.
+
+rst_fab_n clears the two fabric stages, which then hold zero.
+
+Minimum lengths
+---------------
+
+Each reset must stay low long enough to clear every clock, pipeline and handshake behind it, taken at the slowest
+clock that it must clear. Each synchronizer term counts two periods of its clock.
+
+rst_core_n must reach the switch through its clk_hold synchronizer, let the forced switch to clk_full complete, and
+let the core side see the switch settled on clk_full before the release.
+
+====================================================================  ==========================  =======
+Step                                                                  Clock                       Time
+====================================================================  ==========================  =======
+hold side of the switch sees the reset, 2 stages                      clk_hold, 20 ns             40 ns
+forced switch to clk_full completes, at most 6 clk_hold cycles        clk_hold, 20 ns             120 ns
+core side sees the switch settled and selects clk_full, 2 stages      clk_core, slowest 20 ns     40 ns
+minimum low time of rst_core_n                                                                    200 ns
+====================================================================  ==========================  =======
+
+rst_cfg_n is sampled by clk_core, which can pause during a clock switch. The register block must be in reset before
+rst_cfg_n rises, so that a master that starts an access right after the release never meets a block that has yet to be
+reset.
+
+====================================================================  ==========================  =======
+Step                                                                  Clock                       Time
+====================================================================  ==========================  =======
+clock switch in progress, no clk_core edge, at most 6 cycles          clk_hold, 20 ns             120 ns
+synchronizer into clk_core, 2 stages                                  clk_core, slowest 20 ns     40 ns
+hand-off to the register block, 2 cycles                              clk_core, slowest 20 ns     40 ns
+minimum low time of rst_cfg_n                                                                     200 ns
+====================================================================  ==========================  =======
+
+rst_fab_n clears the fabric stages at its assertion and is released through a two-stage synchronizer on clk_fab. No
+switch term applies, so one more clk_fab period is added for the arbitrary phase of the pulse against the clock.
+
+====================================================================  ==========================  =======
+Step                                                                  Clock                       Time
+====================================================================  ==========================  =======
+synchronizer, 2 stages                                                clk_fab, 10 ns              20 ns
+phase of the pulse against clk_fab                                    clk_fab, 10 ns              10 ns
+minimum low time of rst_fab_n                                                                     30 ns
+====================================================================  ==========================  =======
+
+In the two core terms, the bound of six clk_hold cycles on a switch is almost two periods longer than the longest gap
+without a clk_core edge (about 85 ns), which covers the phase of the pulse there. The minimum lengths hold in the full
+and hold modes, with clk_full and clk_hold both running.
+
+Flush handshake
+---------------
+
+After a core reset, reads sent before the reset may still return. Without a flush, their beats would be taken as
+data for new slots with the same numbers. The output ``cmd_flush`` is a core register that rst_core_n sets to 1.
+While it is 1, no slot is allocated, no command is sent, and every completion beat is accepted and discarded without
+being counted. The drive-port switch raises ``cpl_flush_done`` once every read sent before cmd_flush rose has
+returned or been dropped, and holds it until cmd_flush falls. cmd_flush falls in the cycle after cpl_flush_done is
+sampled high, and normal operation resumes.
+
+Allocation enable
+-----------------
+
+The sequencer allocates a slot only when all of these hold:
+
+* CTRL.ENABLE is 1 and the register block is out of reset,
+* cmd_flush is 0,
+* a slot is free and a descriptor is queued,
+* the commands of the previous descriptor have all been sent.
+
+rst_cfg_n clears CTRL.ENABLE, so descriptors that arrive during or after a register reset wait in the queue until
+firmware has reloaded the member table and coefficient sets and set ENABLE again. They are never rebuilt with the
+reset values by mistake. The core copy of the member table is loaded from the registers in every clk_core cycle in
+which no slot is allocated and the register block is out of reset. A write to the member table therefore takes effect
+when the engine is next idle, and slots in flight never see it.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle with its long side east-west, sized for 52% utilization of the core at the floorplan.
+
+============================================================  ==========================
+Item                                                          Value
+============================================================  ==========================
+standard cells after first synthesis (estimate)               0.49 mm\ :sup:`2`
+macros, 8 x 685.49 x 219.77 um                                1.205 mm\ :sup:`2`
+core area, (0.49 + 1.205) / 0.52                              3.26 mm\ :sup:`2`
+core, 3:2                                                     2,210 x 1,475 um
+die, with a 10 um margin on every side                        2,230 x 1,495 um
+============================================================  ==========================
+
+The core size is recomputed from the area of the first synthesis and is listed with the measured figures.
+
+::
+
+                        north edge, fab_in_data[143:0] at the spine
+    +--------------------------------------------------------------------+
+    | west   | P0   pins down          | s | P1   pins down        | east |
+    |        |=== corridor A, slice 0 =| p |= slice 1 =============|      |
+    |        | Q0   pins up            | i | Q1   pins up          |      |
+    |        |- - - - - 5 um gap - - - | n |- - - - - - - - - - - -|      |
+    |        | P2   pins down          | e | P3   pins down        |      |
+    |        |=== corridor B, slice 2 =|   |= slice 3 =============|      |
+    |        | Q2   pins up            |   | Q3   pins up          |      |
+    +--------------------------------------------------------------------+
+       south edge, fab_out_data[143:0] at the spine, clock, reset, test and switch ports beside it
+
+Macro field
+-----------
+
+The eight macros stand in two columns of four rows. Each P macro faces its Q partner across a corridor, and the slice
+for bytes 4k to 4k+3 is placed in the corridor between the two macros whose pins it drives. Both orientations keep x,
+so the pins of a P macro and its Q partner line up bit for bit. The corridors run east-west across both columns.
+Completion data enters them from the east edge and rebuilt data leaves them at the west edge, so no data bit crosses
+the macro field. Over the macros, Metal5 and TopMetal1 carry only the power grid and a few control nets.
+
+The corridors are planned at about 170 um. A slice of about 2,300 cells at the average of 23 um\ :sup:`2` per cell
+needs about 0.054 mm\ :sup:`2`, which is 46% of its 685 x 170 um half of a corridor. Scan flip-flops and repair
+buffers add about a fifth, which brings the slice placement density to about 55%.
+
+Rows 2 and 3 (Q0 and Q1 above, P2 and P3 below) stand back to back with a 5 um gap under a placement blockage. The
+macro's Metal2 and NWell shapes reach to within 0.03 um of its pinless edge, so two abutted macros would put them 0.06
+um apart, against a Metal2 spacing of 0.21 um.
+
+The macros are placed by a query on their master name, on the manufacturing grid, with halos, and with placement
+blockages in any channel too narrow for rows.
+
+==============================================  ==========
+Vertical stack                                  Height
+==============================================  ==========
+four macro rows, 4 x 219.77 um                  879 um
+two corridors, 2 x 170 um                       340 um
+gap between rows 2 and 3                        5 um
+north and south margins, about 125 um each      251 um
+core height                                     1,475 um
+==============================================  ==========
+
+==============================================  ==========
+Horizontal stack                                Width
+==============================================  ==========
+two macro columns, 2 x 685.49 um                1,371 um
+spine                                           70 um
+west region, about                              440 um
+east region, about                              330 um
+core width                                      2,210 um
+==============================================  ==========
+
+The 769 um beside the macro field is shared between the west region (registers, descriptor input, sequencer,
+readout, output buffer and event counters, about 6,900 cells) and the east region (completion front and command
+port, about 5,100 cells) in proportion to their logic.
+
+Spine and fabric bus
+--------------------
+
+A 70 um spine between the macro columns carries the fabric bus from north to south, with fabric stage 1 in the north
+margin and stage 2 in the south margin. At two tracks per wire on Metal2 and Metal4 (0.96 um), the 144 bits need 69 um
+of the spine. Each fabric bus has a pin region of about 150 um centred on the spine, because 144 pins at two Metal2
+tracks each need 138 um, and the margins fan the bits into the spine. The clock switch and the test clock multiplexers
+sit at the south end of the spine beside the clock ports, and the core clock trunk runs up the spine.
+
+Pins
+----
+
+Pins follow the data. On the west edge, recon_tdata[63:0] faces corridor A and recon_tdata[127:64] faces corridor B,
+with desc_* and axil_* to the north of them. On the east edge, cpl_tdata[63:0] faces corridor A and cpl_tdata[127:64]
+faces corridor B, with cmd_* to the north. The clock, reset, switch and test ports, and clk_core_out, are on the south
+edge beside the fabric pin region. Pins on the west and east edges use Metal3, and pins on the north and south edges
+use Metal2.
+
+======  ======  ============================================================================
+Edge    Pins    Ports
+======  ======  ============================================================================
+west    314     desc_*, recon_*, axil_*, cfg_irq, cfg_phase
+east    206     cmd_*, cmd_flush, cpl_*, cpl_flush_done
+north   144     fab_in_data
+south   172     fab_out_data, clocks, resets, hold_req, hold_ack, clk_core_out, test_mode,
+                scan_en, scan_in, scan_out
+======  ======  ============================================================================
+
+
+Timing budgets
+==============
+
+Port budgets
+------------
+
+Each port budget is a share of the period of the clock that times the port, so the hold mode keeps the same fractions.
+Every input is driven by sg13g2_buf_4 and every output is loaded with 10 fF. The internal share is what remains for
+the block after the external delay and the setup uncertainty, and it includes the clock insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 12 16 16
+
+   * - Ports
+     - Clock
+     - External delay
+     - Share
+     - Period, full rate
+     - Internal share, full rate
+   * - desc_*, recon_*, cfg_phase, hold_ack
+     - clk_core
+     - 3.4 ns
+     - 39.953%
+     - 8.51 ns
+     - 4.855 ns
+   * - cmd_*, cpl_*
+     - clk_core
+     - 4.3 ns
+     - 50.529%
+     - 8.51 ns
+     - 3.955 ns
+   * - axil_*, cfg_irq
+     - clk_cfg
+     - 7.7 ns
+     - 45.241%
+     - 17.02 ns
+     - 8.81 ns
+   * - fab_*
+     - clk_fab
+     - 5.0 ns
+     - 50%
+     - 10 ns
+     - 4.7 ns
+   * - scan_*, test_mode, outside shift
+     - clk_core
+     - 4.255 ns
+     - 50%
+     - 8.51 ns
+     - 4.0 ns
+   * - every port in shift
+     - clk_scan
+     - 20 ns
+     - 50%
+     - 40 ns
+     - 18.8 ns
+
+In the hold mode the same shares give 7.99 ns west, 10.11 ns east and 18.10 ns on the register bus. The fabric bus
+keeps 5.0 ns in every functional mode because clk_fab does not change.
+
+The east outputs are the tightest. With an insertion delay of up to 2.7 ns, 1.25 ns is left for the clock-to-output
+delay of the port register and its wire, so the cmd_* and cpl_tready registers are placed beside their pins. Port
+registers must lie within 500 ps of the mean clock arrival.
+
+SRAM timing and the early SRAM clock
+------------------------------------
+
+The SRAM clock pins hang on their own branch of the core tree, balanced about 0.8 ns ahead of the register mean. At
+the slow corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold for 1.0 ns after the clock (0.40 ns fast)
+while its setup time is negative.
+
+=========================================================  ===========
+Read path, DOUT into the old-value register, slow corner    Time
+=========================================================  ===========
+clk_core period                                             8.51 ns
+setup uncertainty                                           -0.255 ns
+SRAM clock advance on the register mean                    +0.8 ns
+read access, CLK to DOUT                                    -6.56 ns
+left for setup, derates and DOUT wiring                     2.495 ns
+setup, 5% derates and wiring (estimate)                     about -0.6 ns
+slack (estimate)                                            about 1.9 ns
+=========================================================  ===========
+
+On the write side, the W register clock arrives 0.8 ns after the SRAM clock. The DIN hold of 1.0 ns and the 50 ps of
+uncertainty, less that advance, leave 0.25 ns that each DIN path must provide by its own delay. The register's
+clock-to-output delay gives most of it. Without the advance, all 256 DIN bits would need about 1 ns of hold buffering
+each. The advance costs 0.8 ns on the address and DIN setup paths, which are short because their registers sit beside
+the macros. The advance is set from the first clock tree run.
+
+Clock tree
+----------
+
+One tree behind the switch serves both rates. The targets are listed here and measured on the final layout at every
+corner and mode by the project's own scripts.
+
+================================================  ==================
+Item                                              Target
+================================================  ==================
+insertion delay, core tree, both rates            at most 2.7 ns
+skew over core and clk_cfg registers              at most 0.6 ns
+skew over the fabric stages                       at most 0.5 ns
+SRAM clock pins ahead of the register mean        about 0.8 ns
+port registers from the mean arrival              within 0.5 ns
+================================================  ==================
+
+
+Power grid
+==========
+
+Metal1 rails follow the standard cell rows. Metal5 stripes run east-west across the whole core, over the macros too,
+where they join the macros' Metal4 VDD!, VDDARRAY! and VSS! pins. VDDARRAY! is joined to VDD. TopMetal1 stripes run
+north-south, connect to the Metal5 stripes and the Metal1 rails where they cross, and are the block's supply pins.
+TopMetal2 is left to the chip.
+
+The chip is assumed to run TopMetal2 straps east-west at a pitch of 100 um over the block. Their crossings with the
+TopMetal1 supply pins are the feed points, and the static drop is measured from them at the power of the sustained
+workload. The limit is 3% of the 1.2 V supply on each rail, that is 36 mV on VDD and 36 mV on VSS. It covers the
+block's grid only, because the chip's own drop down to the feed points adds to it.
+
+The block draws about 100 mW (estimate), or about 85 mA. With TopMetal1 stripes about 75 um apart, a Metal1 rail
+(0.44 um at 0.135 ohm per square) carries about 0.2 uA per um and drops well under 1 mV between two stripes, and a
+TopMetal1 stripe drops less than that between two feed points. The drop is therefore set by the via stacks and by the
+current peaks in the slice corridors, and it is expected to stay well under the limit.
+
+
+Scan
+====
+
+There are eight scan chains, stitched by placement. Chain 7 holds the 288 fabric registers, which have their own tree.
+Chains 0 to 6 share the core and clk_cfg registers evenly, about 870 each, which takes about 35 us to shift at 25 MHz.
+The clock switch registers, the reset synchronizers and every synchronizer stage are left out of the chains, and no
+chain ends on a synchronizer stage. In shift mode test_mode and scan_en are 1 and every scanned register runs from
+clk_scan. The scan ports are declared in the RTL, with scan_out tied low until scan insertion.
+
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The self-checking testbench is written from the
+interface specification and compares every output word and tag with the model. Its runs are:
+
+=============== ====================================================================================================
+Run             Checks
+=============== ====================================================================================================
+workload        sustained traffic with six survivors, prints ``FIGURE sector_cycles N`` and gives activity for power
+latency         uncontended drain, prints ``FIGURE drain_latency_cycles N``
+forwarding      random interleaving with same-word beats 1, 2, 3 and 4 cycles apart
+backtoback      full descriptor queue, a new coefficient set and tag on every descriptor, back-to-back readouts
+backpressure    backpressure on every stream, recon_tready low for 40 cycles in a readout
+errors          every descriptor and completion protocol error
+events          events an odd number of cycles apart, counters, causes and interrupt
+resets          each reset alone in mid-traffic and at its minimum length, access in the first cycle after each
+resets_together the resets together at their minimum lengths from a random state
+switch          ten clock switches each way under load
+fabric          the fabric stages, two clk_fab cycles, and their reset
+known_answer    fixed vectors for single and double loss with the reset member table
+=============== ====================================================================================================
+
+The project's own scripts cover the scan shift through every chain, a four-state reset simulation, the netlist
+simulation of the clock switch, the floorplan check, pin placement, insertion, skew and clock slew.
+
+
+Figures to be measured
+======================
+
+The figures below come from the runs and are filled in as the runs complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Figure
+     - Target or plan
+     - Measured
+     - Run
+   * - cycles per sector, six survivors
+     - at most 224
+     - to be measured
+     - workload
+   * - drain latency
+     - at most 8 cycles (7 planned)
+     - to be measured
+     - latency
+   * - synthesized cells
+     - about 21,600
+     - to be measured
+     - synthesis
+   * - placed cells
+     - about 30,000, at most 60,000
+     - to be measured
+     - placement
+   * - core size and utilization at the floorplan
+     - 2,210 x 1,475 um, 52%
+     - to be measured
+     - floorplan check
+   * - slice placement density
+     - about 55%
+     - to be measured
+     - placement
+   * - setup WNS, full, hold and shift, slow corner
+     - at least 0
+     - to be measured
+     - sign-off
+   * - hold WNS, slow and fast corners, every mode
+     - at least 0
+     - to be measured
+     - sign-off
+   * - SRAM read slack, slow corner
+     - about 1.9 ns
+     - to be measured
+     - sign-off
+   * - insertion delay, full and hold
+     - at most 2.7 ns
+     - to be measured
+     - clock measurement
+   * - skew, core and clk_cfg registers
+     - at most 0.6 ns
+     - to be measured
+     - clock measurement
+   * - skew, fabric stages
+     - at most 0.5 ns
+     - to be measured
+     - clock measurement
+   * - SRAM clock advance
+     - about 0.8 ns
+     - to be measured
+     - clock measurement
+   * - clk_core_out delay from the switch output
+     - reported
+     - to be measured
+     - sign-off
+   * - shortest switched clock phase, slow, typical and fast
+     - at least 4.25 ns
+     - to be measured
+     - switch netlist simulation
+   * - switch completion time
+     - at most 6 clk_hold cycles
+     - to be measured
+     - switch netlist simulation
+   * - power at the sustained workload
+     - about 100 mW
+     - to be measured
+     - sign-off
+   * - static IR drop, VDD and VSS
+     - at most 3%
+     - to be measured
+     - sign-off
+   * - smallest macro-to-macro distance
+     - 5 um
+     - to be measured
+     - floorplan check
+   * - DRC and LVS errors
+     - 0
+     - to be measured
+     - kit DRC, sign-off

@@ -1,0 +1,26 @@
+module dre_sync #(
+  parameter RESET_VALUE = 1'b0
+) (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire d,
+  output wire q
+);
+
+  // the first stage may go metastable, so nothing but the second stage reads it
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
