@@ -138,11 +138,11 @@ module dre_cpl_in (
   wire t_at_end = &t_beat;
   wire [31:0] t_word_onehot = 32'd1 << t_beat;
 
-  // error rules d (early tlast) and e (tlast missing on beat 31)
+  // tlast early, or missing on beat 31
   wire t_short = head_last & ~t_at_end;
   wire t_untagged = t_at_end & ~head_last;
 
-  // rules a to c are folded into the per-slot accept
+  // a beat is used when its slot accepts it
   wire t_accept = |accept_by_slot;
   wire t_used = head_fire & t_accept;
 
@@ -163,7 +163,7 @@ module dre_cpl_in (
       wire alloc_here = alloc_valid & (alloc_slot == s);
       wire free_here = free_valid & (free_slot == s);
 
-      // rule a (allocated), rule b (in the mask), rule c (not done yet)
+      // slot allocated, member in the survivor mask and not done yet
       wire accept_here = here & allocated & mask[head_member] & ~done[head_member];
       wire used_here = head_fire & accept_here;
       wire member_end = head_last | count_is_last[head_member];
@@ -269,7 +269,7 @@ module dre_cpl_in (
     end
   end
 
-  // nearest source wins: R becomes W, A becomes W2, X becomes W3
+  // the writes now in R, A and X sit in W, W2 and W3 when this op reaches X, and the nearest wins
   wire ingest_hit_r = r_write & (r_addr == ingest_addr);
   wire ingest_hit_a = a_write & (a_addr == ingest_addr);
   wire ingest_hit_x = x_write & (x_addr == ingest_addr);

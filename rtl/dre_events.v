@@ -54,7 +54,7 @@ module dre_events (
 
   // interrupt causes
   // irq_clear is held for a whole clk_cfg cycle, so it is taken only in the first core cycle
-  // after the clk_cfg edge that launched it; an event in that cycle stays set
+  // after the clk_cfg edge that launched it. An event in that cycle stays set.
   wire [2:0] cause_event = {desc_error, cpl_error, sector_done};
   wire [2:0] cause_clear = cfg_phase ? 3'd0 : irq_clear;
 

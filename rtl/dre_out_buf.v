@@ -31,7 +31,7 @@ module dre_out_buf (
   assign incoming = {ob_err, ob_last, ob_tag, ob_data};
   assign recon_pop = occupied[0] & recon_tready;
 
-  // occupancy is a thermometer code, so a new word goes just above the kept entries
+  // occupancy is a thermometer code and a new word goes just above the kept entries
   assign kept = recon_pop ? {1'b0, occupied[DEPTH-1:1]} : occupied;
   assign load = {DEPTH{ob_valid}} & ~kept & {kept[DEPTH-2:0], 1'b1};
 

@@ -66,7 +66,7 @@ module dre_readout #(
 
   assign head_complete = slot_complete[head_slot] | slot_complete_next[head_slot];
 
-  // a credit returned in this cycle can be spent in this cycle, so six credits cover the six-cycle loop
+  // a credit returned by recon_tready is spent in the same cycle, which lets six credits cover the six-cycle loop
   assign credit_ready = (credits != 3'd0) | recon_pop;
 
   assign start = ~active & head_valid & head_complete & credit_ready;

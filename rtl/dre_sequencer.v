@@ -57,6 +57,19 @@ module dre_sequencer (
     end
   endfunction
 
+  function [3:0] lowest_free;
+    input [15:0] taken;
+    integer i;
+    begin
+      lowest_free = 4'd0;
+      for (i = 15; i >= 0; i = i - 1) begin
+        if (!taken[i]) begin
+          lowest_free = i[3:0];
+        end
+      end
+    end
+  endfunction
+
   function [4:0] count_ones;
     input [15:0] value;
     integer i;
@@ -81,17 +94,7 @@ module dre_sequencer (
 
   // lowest free slot
   reg [15:0] slot_taken;
-  reg [3:0] free_index;
-  integer j;
-
-  always @(*) begin
-    free_index = 4'd0;
-    for (j = 15; j >= 0; j = j - 1) begin
-      if (!slot_taken[j]) begin
-        free_index = j[3:0];
-      end
-    end
-  end
+  wire [3:0] free_index = lowest_free(slot_taken);
 
   wire any_free = ~&slot_taken;
 
@@ -123,8 +126,10 @@ module dre_sequencer (
       alloc_mask <= 8'd0;
     end else begin
       alloc_valid <= allocate;
-      alloc_slot <= free_index;
-      alloc_mask <= dq_mask;
+      if (allocate) begin
+        alloc_slot <= free_index;
+        alloc_mask <= dq_mask;
+      end
     end
   end
 

@@ -149,7 +149,7 @@ module dre_slice #(
   reg [31:0]  w3_p;
   reg [31:0]  w3_q;
 
-  // a first arrival selects nothing, so the old value is zero
+  // no select is set on a first arrival, which makes the old value zero
   wire [31:0] x_base_p;
   wire [31:0] x_base_q;
   wire [31:0] x_new_p;
@@ -226,7 +226,7 @@ module dre_slice #(
         assign recon_data[8*column +: 8] = from_p ^ from_q;
       end
     end else if (RECON_COLUMNS == 8) begin : columns8
-      // bytes 0 and 1 are rebuilt in the first cycle of a word and held for the second
+      // bytes 0 and 1 are rebuilt in the first of the word's two cycles and held for the second
       wire [15:0] rebuilt;
       reg  [15:0] rebuilt_low;
 
@@ -257,14 +257,14 @@ module dre_slice #(
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           rebuilt_low <= 16'd0;
-        end else if (!rc_half) begin
+        end else begin
           rebuilt_low <= rebuilt;
         end
       end
 
       assign recon_data = {rebuilt, rebuilt_low};
     end else begin : columns_illegal
-      // only 8 and 16 columns are legal, so any other value stops elaboration here
+      // any other column count instantiates a missing module to stop elaboration
       recon_columns_must_be_8_or_16 illegal_recon_columns ();
     end
   endgenerate
