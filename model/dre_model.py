@@ -103,8 +103,8 @@ def make_command(sector, member, slot):
     return ((slot & 0xF) << 35) | ((member & 0x7) << 32) | (sector & 0xFFFFFFFF)
 
 
-# usual RAID-6 coefficients for the default member table, where data member m has c = g^m,
-# member 6 is P and member 7 is Q; lost is the set of members that are not read, target the one rebuilt
+# usual RAID-6 coefficients for the default member table (data member m has c = g^m, member 6 is P and
+# member 7 is Q), where lost lists the members that are not read and target is the one rebuilt
 
 def raid6_coefficients(lost, target):
     lost = sorted(set(lost))

@@ -214,7 +214,7 @@ module crocus_dre_tb;
     return x;
   endfunction
 
-  // consistent stripe of the default layout: data members 0 to 5, P on 6, Q on 7
+  // consistent stripe of the default layout, with data members 0 to 5, P on 6 and Q on 7
   function automatic logic [127:0] stripe_word(input logic [31:0] seed, input int member, input int beat);
     logic [127:0] data [6];
     logic [127:0] result;
@@ -508,6 +508,7 @@ module crocus_dre_tb;
   realtime t_hold_req_rise = 0;
   realtime t_hold_req_fall = 0;
   realtime switch_max = 0;
+  realtime switch_reset_max = 0;
   int switches_to_hold = 0;
   int switches_to_full = 0;
   realtime core_period_max = 0;
@@ -623,6 +624,7 @@ module crocus_dre_tb;
     realtime request;
     realtime taken;
     realtime limit;
+    bit by_reset;
     rise = $realtime;
     core_reset_at_edge = !rst_core_n;
     #0.002;
@@ -643,18 +645,29 @@ module crocus_dre_tb;
     if (edge_source != SOURCE_NONE && edge_source != source) begin
       if (clock_checks_on && source != SOURCE_NONE) begin
         request = (edge_source == SOURCE_HOLD) ? t_hold_req_rise : t_hold_req_fall;
+        by_reset = 1'b0;
         if (edge_source == SOURCE_HOLD && t_core_reset_release > request) begin
           request = t_core_reset_release;
+          by_reset = 1'b1;
         end
         if (edge_source == SOURCE_FULL && t_core_reset_assert > request) begin
           request = t_core_reset_assert;
+          by_reset = 1'b1;
         end
         if (t_source_change > request) begin
           request = t_source_change;
+          by_reset = 1'b0;
         end
         taken = rise - request;
+        // six clk_hold cycles from the select register, which follows its request by up to six cycles of the old clock
         limit = 6.0 * period_hold + 6.0 * ((source == SOURCE_HOLD) ? period_hold : period_full);
-        if (taken > switch_max) begin
+        // a core reset reaches the switch through its own synchronizers in clk_hold and clk_full first
+        if (by_reset) begin
+          limit = limit + 4.0 * period_hold + 2.0 * period_full;
+          if (taken > switch_reset_max) begin
+            switch_reset_max = taken;
+          end
+        end else if (taken > switch_max) begin
           switch_max = taken;
         end
         if (taken > limit) begin
@@ -671,7 +684,7 @@ module crocus_dre_tb;
     end
   end
 
-  // reference: GF product check of the bench's own field arithmetic
+  // own check of the field arithmetic
   function automatic bit gf_self_check();
     bit good;
     good = 1'b1;
@@ -1625,7 +1638,7 @@ module crocus_dre_tb;
     end
   endtask
 
-  // reset helpers: the reset is asserted at a random point of a core cycle
+  // resets are asserted at a random point of a core cycle
 
   task automatic random_phase();
     @(negedge clk_core_out);
@@ -1881,7 +1894,7 @@ module crocus_dre_tb;
     axi_write(ADDR_CTRL, 32'hFFFFFF00, 4'hF, resp, aborted);
     reg_expect(ADDR_CTRL, 32'h0, "CTRL with ENABLE written 0");
 
-    // a read and a write both pending: the write is served first
+    // a read and a write both pending, the write served first
     for (int n = 0; n < 3; n++) begin
       int write_start;
       int read_start;
@@ -1946,7 +1959,7 @@ module crocus_dre_tb;
     random_coefficients();
     start_engine();
 
-    // descriptor errors: each reserved bit, and an empty survivor mask, between good descriptors
+    // each reserved bit and an empty survivor mask, between good descriptors
     for (int bit_index = 52; bit_index < 64; bit_index++) begin
       logic [63:0] bad;
       bad = make_descriptor($urandom(), random_mask(6), 4'($urandom()), 8'($urandom()), 12'h000);
@@ -1962,13 +1975,13 @@ module crocus_dre_tb;
     wait_idle(20000, "descriptor errors");
     check_counters("descriptor errors");
 
-    // a: beats for slots that are not allocated
+    // beats for slots that are not allocated
     inject(0, 0, 0, 1'b0, 1'b1);
     inject(3, 7, 5, 1'b1, 1'b1);
     inject(0, 15, 2, 1'b0, 1'b1);
     wait_injected();
 
-    // a, b and c around one slot that waits for its last beat
+    // unallocated slot, member outside the mask and finished member, around one slot that waits for its last beat
     send(make_descriptor($urandom(), 8'b0110_1101, 4'd4, 8'hA1, 12'h000), normal_plan(), 1'b1, 1'b0);
     wait_held(1, 3000, "completion errors");
     id = exp_out[0];
@@ -1986,15 +1999,15 @@ module crocus_dre_tb;
     end
     wait_injected();
     d_release[id] = 1'b1;
-    wait_idle(2000, "completion errors a, b, c");
-    check_counters("completion errors a, b, c");
+    wait_idle(2000, "completion errors around a waiting slot");
+    check_counters("completion errors around a waiting slot");
 
-    // d: last beat early, on beat 5 of one member and on beat 0 of another
+    // last beat early, on beat 5 of one member and on beat 0 of another
     plan = normal_plan();
     plan[8*2 +: 8] = 8'd5;
     plan[8*6 +: 8] = 8'd0;
     send(make_descriptor($urandom(), 8'b1100_0111, 4'd6, 8'hB2, 12'h000), plan, 1'b0, 1'b0);
-    // e: last flag missing on beat 31
+    // last flag missing on beat 31
     plan = normal_plan();
     plan[8*0 +: 8] = 8'd31 | 8'h20;
     send(make_descriptor($urandom(), 8'b0011_1111, 4'd7, 8'hB3, 12'h000), plan, 1'b0, 1'b0);
@@ -2003,7 +2016,7 @@ module crocus_dre_tb;
     plan[8*1 +: 8] = 8'd17;
     plan[8*3 +: 8] = 8'd31 | 8'h20;
     send(make_descriptor($urandom(), 8'b1000_1010, 4'd8, 8'hB4, 12'h000), plan, 1'b1, 1'b0);
-    wait_held(1, 6000, "completion errors d and e");
+    wait_held(1, 6000, "early and missing last beats");
     id = exp_out[exp_out.size() - 1];
     inject(0, d_slot[id], finished_member(id, 1), 1'b0, 1'b1);
     wait_injected();
@@ -2012,8 +2025,8 @@ module crocus_dre_tb;
     plan = '0;
     send(make_descriptor($urandom(), 8'b0101_0101, 4'd9, 8'hB5, 12'h000), plan, 1'b0, 1'b0);
     send_random(6, 1'b0, 1'b0);
-    wait_idle(6000, "completion errors d and e");
-    check_counters("completion errors d and e");
+    wait_idle(6000, "early and missing last beats");
+    check_counters("early and missing last beats");
 
     // interrupt causes and their clearing
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
@@ -2327,6 +2340,7 @@ module crocus_dre_tb;
       wait_idle(3000, "resets together, after");
       check_counters($sformatf("resets together %0d", n));
     end
+    $display("FIGURE switch_after_reset_max_ns %0.3f", switch_reset_max);
   endtask
 
   bit feeder_on = 1'b0;
