@@ -127,6 +127,6 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        into a slot being allocated, leaving a mix of old and reset values or an unsettled value in the slot.
      - serious
      - rst_cfg_n is synchronized into clk_core. Allocation and the member-table copy stop first, and the register
-       block is reset two clk_core cycles later.
+       block is reset one clk_core cycle later, with clk_cfg stopped.
      - bench run resets, with rst_cfg_n at its minimum length in every cycle of an allocation. Bench run
        resets_together. Four-state reset simulation.

@@ -44,9 +44,10 @@ changes its outputs only after such an edge and samples the block's outputs only
 Power-fail sequence
 -------------------
 
-The power monitor raises hold_req when the main supply fails. The block moves to clk_hold within six clk_hold cycles
-(120 ns) and reports it on hold_ack. Reconstructions in flight go on at 50 MHz, and the neighbours follow on
-clk_core_out. When hold_req falls, the block returns to clk_full in the same way.
+The power monitor raises hold_req when the main supply fails. The switch to clk_hold starts two or three core cycles
+later and completes within six clk_hold cycles (120 ns) of its start, and hold_ack reports it. Reconstructions in
+flight go on at 50 MHz, and the neighbours follow on clk_core_out. When hold_req falls, the block returns to clk_full
+in the same way.
 
 
 Resets
@@ -66,7 +67,9 @@ needs no synchronizer of its own. The minimum lengths hold with clk_full and clk
 Power-up order:
 
 #. Start clk_full, clk_hold and clk_fab, and hold rst_core_n, rst_cfg_n and rst_fab_n low.
-#. Keep them low for at least 200 ns after both oscillators are stable. rst_fab_n needs 30 ns of clk_fab.
+#. Keep them low for at least 200 ns after both oscillators are stable. rst_fab_n needs 30 ns of clk_fab. Until the
+   core reset has moved the clock switch to clk_full, clk_core_out can carry short pulses, so the neighbours that run
+   from it must be held in reset for this time too.
 #. Release the resets in any order.
 #. The drive-port switch answers the flush request (see Flush). With no reads outstanding it can raise
    cpl_flush_done at once.
@@ -87,7 +90,8 @@ discards every completion beat. The drive-port switch must:
 
 * raise ``cpl_flush_done`` once every read that it took from the block before cmd_flush rose has been returned or
   dropped,
-* hold cpl_flush_done high until cmd_flush falls, then lower it,
+* hold cpl_flush_done high until cmd_flush falls, then lower it at the first rising edge at which it samples
+  cmd_flush low, before the block can send its next command,
 * keep returning or dropping beats while cmd_flush is high, without waiting for the flush to end.
 
 cmd_flush falls one cycle after the block samples cpl_flush_done high, and normal operation resumes. A switch that

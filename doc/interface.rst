@@ -283,8 +283,9 @@ Ports
      - clk_scan
      - scan chain outputs, 0 until scan insertion
 
-The top module has one parameter, ``RECON_COLUMNS``, whose legal values are 8 and 16. The delivered block uses 16. The
-port timing budgets are given in the Crocus-DRE specification, section Timing budgets.
+The top module has one parameter, ``RECON_COLUMNS``, whose legal values are 8 and 16. Any other value stops
+elaboration. The delivered block uses 16. The port timing budgets are given in the Crocus-DRE specification, section
+Timing budgets.
 
 
 Formats
@@ -358,16 +359,18 @@ Normal operation
 Descriptors
 -----------
 
-A descriptor is taken at a transfer on desc_valid and desc_ready. The block queues at least four descriptors, and
-desc_ready is low while the queue is full or the core is in reset. A descriptor in error is taken, counted and
-dropped. It gets no slot, no command and no output.
+A descriptor is taken at a transfer on desc_valid and desc_ready. The block holds at most four descriptors that have
+not been allocated a slot, counting one that has just been taken and is being checked. desc_ready is high in a cycle
+exactly when the block holds fewer than four, except that it is low while the core is in reset and in the first cycle
+after the core leaves reset. A descriptor in error is taken, counted and dropped one cycle later. It gets no slot, no
+command and no output.
 
 The queued descriptors are allocated slots in order. A descriptor is allocated a slot when all of these hold:
 
 * CTRL.ENABLE is 1 and the register block is out of reset,
 * cmd_flush is 0,
 * a slot is free,
-* every command of the previous descriptor has been transferred.
+* every command of the previous descriptor has been transferred and cmd_valid is low.
 
 The descriptor gets the lowest-numbered free slot. At allocation the block takes a snapshot of the coefficient set's A
 and B and of the tag, and clears the slot's arrival state.
@@ -376,15 +379,18 @@ Member commands
 ---------------
 
 The block sends one command for each member in the survivor mask, in ascending member order, and every command of
-one descriptor before any command of the next. cmd_valid is low while cmd_flush is 1 or the core is in reset. Up to 16
-slots, and so up to 128 member reads, can be outstanding.
+one descriptor before any command of the next. cmd_valid is low for at least one cycle between the last command of one
+descriptor and the first command of the next, because a slot is allocated only in a cycle with cmd_valid low.
+cmd_valid is low while cmd_flush is 1 or the core is in reset. Up to 16 slots, and so up to 128 member reads, can be
+outstanding.
 
 Completions
 -----------
 
-The drive-port switch returns each member read as described in Formats. cpl_tready can be low in any cycle, because
-the readout takes the shared read port ahead of ingest. No accepted beat is ever lost. cpl_tready is low while the core
-is in reset and high throughout a flush.
+The drive-port switch returns each member read as described in Formats. cpl_tready is a register, and the block
+takes the beat offered in every cycle in which it is high. cpl_tready can be low in any cycle, because the readout
+takes the shared read port ahead of ingest. No accepted beat is ever lost. cpl_tready is low while the core is in
+reset and in the first cycle after the core leaves reset, and high from then on throughout a flush.
 
 The block counts beats per slot and member. A member's read is finished at its beat 31 or at its first beat with
 cpl_tlast, whichever comes first. A slot is complete when every member in its survivor mask has finished. The block
@@ -410,6 +416,9 @@ cycle 7. With recon_tready high, the 32 words leave in cycles 7 to 38, one per c
 With six survivors, completions offered whenever cpl_tready is high and recon_tready held high, the engine delivers one
 sector per 224 clk_core cycles in steady state. This figure is the mean number of cycles between the recon_tlast
 transfers of consecutive sectors. In general a sector with s survivors takes 32·(s + 1) cycles.
+
+These figures hold for RECON_COLUMNS = 16. With RECON_COLUMNS = 8, word 0 is valid in cycle 8, the words leave at
+most one every two cycles, and a sector with s survivors takes 32·(s + 2) cycles.
 
 
 Registers
@@ -534,7 +543,8 @@ DESC_ERROR_COUNT    descriptors in error
 STALL_COUNT         clk_core cycles with recon_tvalid = 1 and recon_tready = 0
 ==================  =================================================================================
 
-The counters are 32 bits wide, wrap to 0, and are read-only. They keep counting during a register reset.
+The counters are 32 bits wide, wrap to 0, and are read-only. They keep counting during a register reset. The cycle
+in which each event is counted is given in Register bus.
 
 MEMBER
 ------
@@ -565,8 +575,10 @@ Member table
 The core computes with its own copy of MEMBER[]. The copy is loaded from the registers in every clk_core cycle in
 which no slot is allocated and the register block is out of reset, and it is held otherwise. A write to MEMBER[]
 therefore applies to the slots allocated after the engine has next been idle for a cycle, and never to a slot that is
-allocated at the time of the write. rst_cfg_n does not reset the copy. To change the table, firmware clears
-CTRL.ENABLE, waits for STATUS.BUSY to read 0, writes the table and sets CTRL.ENABLE again.
+allocated at the time of the write. rst_cfg_n does not reset the copy. rst_core_n resets it to the reset values of
+MEMBER[], and it is loaded from MEMBER[] again in the first cycle after the core leaves reset unless the register
+block is in reset. To change the table, firmware clears CTRL.ENABLE, waits for STATUS.BUSY to read 0, writes the table
+and sets CTRL.ENABLE again.
 
 COEF
 ----
@@ -594,13 +606,25 @@ clk_core_out and use cfg_phase to find the clk_cfg edges. It changes its outputs
 * The block holds one read address at a time. The read is performed at the first clk_cfg edge at which no earlier read
   data is waiting and no complete write is held, and rvalid rises after that edge. arready stays low from the read
   address transfer until the read is performed.
-* axil_wstrb is honoured per byte. A byte whose strobe is 0 keeps its value.
+* axil_wstrb is honoured per byte. A field is written under the strobe of the byte that holds it: CTRL.ENABLE,
+  IRQ_ENABLE, the IRQ_STATUS bits, MEMBER.C and COEF.A under axil_wstrb[0], and MEMBER.P and COEF.B under
+  axil_wstrb[1]. A field whose strobe is 0 keeps its value, and a write to IRQ_STATUS with axil_wstrb[0] at 0 clears
+  nothing. The response does not depend on the strobes.
 * bresp and rresp are OKAY (0) or SLVERR (2) as given in Registers. No other response is used.
 * The block can take any number of clk_cfg cycles to respond. A testbench must wait for the handshakes.
 
 A read of a core-side register (STATUS, IRQ_STATUS or a counter) returns its value at the clk_cfg edge that captures
-the read data. Events in the last two clk_core cycles before the first cycle with rvalid high may or may not be
-included. Every earlier event is included.
+the read data, that is the value after the clk_core edge before it. The counters and causes take an event at the end
+of its event cycle:
+
+* a sector: the cycle at whose end its word 31 enters the output buffer,
+* a completion error: the cycle after the beat's check, which is at the earliest the second cycle after the beat's
+  transfer,
+* a descriptor error: the second cycle after the descriptor's transfer,
+* a stall: the cycle after a cycle with recon_tvalid = 1 and recon_tready = 0.
+
+A read therefore includes every event whose event cycle ends before the last clk_core cycle ahead of the first cycle
+with rvalid high, and no event of that last cycle.
 
 A write of 1 to a bit of IRQ_STATUS clears the cause in exactly one clk_core cycle, the first cycle after the edge
 that performs the write, which is the first cycle with bvalid high. An event of the same cause in that cycle or later
@@ -615,31 +639,44 @@ Clock switch
 ============
 
 hold_req is asynchronous and can change at any time. It is synchronized into the core clock, and a switch starts
-only while the switch is idle. A switch completes within six clk_hold cycles. The core clock then stops for up to
-about 85 ns (clk_full to clk_hold) or 45 ns (clk_hold to clk_full), and clk_core_out shows the same gap. No high or
-low phase of the core clock is shorter than 4.25 ns. Both oscillators must run while a switch can take place.
+when the select register takes the new level. That happens two or three clk_core cycles after the change of hold_req,
+or later while a previous switch or the hand-over after a core reset is still in progress. A switch completes within
+six clk_hold cycles of its start. The core clock then stops for up to about 85 ns (clk_full to clk_hold) or 45 ns
+(clk_hold to clk_full), and clk_core_out shows the same gap. No high or low phase of the core clock is shorter than
+4.25 ns. Both oscillators must run while a switch can take place.
 
-hold_ack changes after the switch has completed. While hold_req stays at one level, hold_ack reaches that level within
-500 ns of the last change of hold_req. Transfers on every clk_core port simply pause during the gap, because the
-neighbours run from clk_core_out, so a switch loses or repeats no transfer. clk_cfg keeps its relation to clk_core
-through a switch, so cfg_phase goes on alternating across the gap.
+hold_ack changes at the third clk_core rising edge from the new source. While hold_req stays at one level, hold_ack
+reaches that level within 500 ns of the last change of hold_req. Transfers on every clk_core port simply pause during
+the gap, because the neighbours run from clk_core_out, so a switch loses or repeats no transfer. clk_cfg keeps its
+relation to clk_core through a switch, so cfg_phase goes on alternating across the gap.
 
 A change of hold_req during a switch is held back until the switch completes. The switch then follows the new level.
 A pulse of hold_req can therefore cause no switch, or a switch and a switch back, but never an incomplete switch or a
 short clock phase.
+
+A core reset moves the core clock to clk_full (see Resets). After rst_core_n rises, the select register stays at
+clk_full until the reset hand-over inside the switch has ended, and only then follows hold_req. With hold_req high
+through a core reset, the core clock returns to clk_hold 140 to 180 ns after rst_core_n rises when no synchronizer
+stage goes metastable. The steps and the bound with metastable stages are given in the Crocus-DRE specification,
+section Switch after a core reset.
+
+At power-up the switch starts in an unknown state, and clk_core_out can carry short pulses until the first core reset
+has moved the switch to clk_full. Both oscillators must run throughout the power-up reset, and the neighbours that run
+from clk_core_out must be held in reset for that time too.
 
 
 Resets
 ======
 
 Each reset is asserted asynchronously and is released through a synchronizer. A reset shorter than its minimum low
-time is not allowed. While a reset is low, the ports behind it are held as listed below, and no port takes a transfer.
+time is not allowed. While the logic behind a port is in reset, the port is held as listed below and takes no
+transfer.
 
 =============  =========  =============================================================================
 Reset          Minimum    Clears
 =============  =========  =============================================================================
 rst_core_n     200 ns     sequencer, slots, descriptor queue, output buffer, counters, IRQ_STATUS,
-                          clock switch (forced to clk_full)
+                          core copy of the member table, clock switch (forced to clk_full)
 rst_cfg_n      200 ns     CTRL, IRQ_ENABLE, MEMBER[], COEF[], the AXI4-Lite slave, cfg_irq
 rst_fab_n      30 ns      the two fabric stages
 =============  =========  =============================================================================
@@ -650,32 +687,36 @@ section Resets.
 rst_core_n alone
 ----------------
 
-While rst_core_n is low, desc_ready, cmd_valid, cpl_tready, recon_tvalid and hold_ack are 0 and cmd_flush is 1. The
-clock switch moves to clk_full, so clk_core_out, clk_cfg and the register bus keep running. STATUS reads CORE_RESET =
-1 and the counters and IRQ_STATUS read 0. A sector that was leaving on recon_* is cut off without recon_tlast, and the
-receiver discards it. Commands and beats that were not transferred are dropped.
+While rst_core_n is low, desc_ready, cmd_valid, cpl_tready and recon_tvalid are 0 and cmd_flush is 1, from the moment
+rst_core_n falls. The clock switch moves to clk_full, so clk_core_out, clk_cfg and the register bus keep running, and
+hold_ack falls at the third clk_core rising edge from clk_full if the core clock was on clk_hold. STATUS reads
+CORE_RESET = 1 from the second or third clk_core rising edge after rst_core_n falls until the second or third after it
+rises, and the counters and IRQ_STATUS read 0. A sector that was leaving on recon_* is cut off without recon_tlast, and
+the receiver discards it. Commands and beats that were not transferred are dropped.
 
 The core leaves reset at the second or third clk_core rising edge after rst_core_n rises. desc_ready and cpl_tready
 rise within four clk_core cycles of the release. A descriptor held valid from the first cycle after the release is
 taken exactly once and queued. The flush then runs (see Flush), and slots are allocated after it if CTRL.ENABLE is 1.
-After the release the clock switch follows hold_req again.
+After the release the clock switch follows hold_req again once its reset hand-over has ended (see Clock switch).
 
 rst_cfg_n alone
 ---------------
 
-rst_cfg_n is sampled into clk_core. Within three clk_core cycles after it falls, allocation stops, the core copy of the
-member table is frozen and clk_cfg stops, and two clk_core cycles later the register block is reset. A register-bus
-transfer can still complete at a clk_cfg edge before clk_cfg stops. Later, all AXI4-Lite ready and valid outputs are
-0, cfg_phase is 0 and cfg_irq is 0. A transaction in progress is abandoned, and the master must be reset with the
-block.
+rst_cfg_n is sampled into clk_core. From the third clk_core rising edge after it falls, no slot is allocated, the core
+copy of the member table is frozen and cfg_phase is 0, and that edge is the last clk_cfg edge at the latest. The
+register block is reset at the next clk_core rising edge, the fourth. A register-bus transfer can still complete at a
+clk_cfg edge before clk_cfg stops. From the reset on, all AXI4-Lite ready and valid outputs are 0 and cfg_irq is 0. A
+transaction in progress is abandoned, and the master must be reset with the block. If the synchronizer's first stage
+goes metastable, each of these steps comes one clk_core edge later.
 
 Slots in flight complete with their own A, B and tag and with the frozen member table, and their sectors leave on
 recon_* as usual. The counters and IRQ_STATUS are not affected. Descriptors are still queued but get no slot.
 
-Within eight clk_core cycles after rst_cfg_n rises, clk_cfg runs again and the register block is out of reset. A
-transaction presented from the first clk_cfg edge after the release is taken when its ready rises and is performed
-once. CTRL.ENABLE is 0, so no slot is allocated until firmware sets it, and the member table and coefficient sets hold
-their reset values until firmware writes them.
+The register block leaves reset at the fourth clk_core rising edge after rst_cfg_n rises (the fifth after a metastable
+first stage). cfg_phase is 1 in the next cycle, and the first clk_cfg edge ends that cycle. The AXI4-Lite ready outputs
+rise at that edge. A transaction presented from the first clk_cfg edge after the release is taken when its ready rises
+and is performed once. CTRL.ENABLE is 0, so no slot is allocated until firmware sets it, and the member table and
+coefficient sets hold their reset values until firmware writes them.
 
 rst_fab_n alone
 ---------------
@@ -696,14 +737,18 @@ reset the core finishes its slots if rst_core_n is high.
 Flush
 =====
 
-cmd_flush is set to 1 by rst_core_n. While it is 1, no slot is allocated, cmd_valid is 0, and cpl_tready is 1 once the
-core is out of reset. Every beat taken during the flush is discarded. It is not counted, not checked, and never
-written to the banks.
+cmd_flush is set to 1 by rst_core_n. While it is 1, no slot is allocated and cmd_valid is 0. cpl_tready is 1 from the
+second cycle after the core leaves reset. Every beat taken during the flush is discarded. It is not counted, not
+checked, and never written to the banks.
 
 The drive-port switch raises cpl_flush_done once every read that was transferred before cmd_flush rose has been
 returned or dropped, and holds it high until cmd_flush falls. cmd_flush falls in the cycle after the first rising edge
-at which the core is out of reset and samples cpl_flush_done high. The switch then lowers cpl_flush_done, and it must
-not raise it again before cmd_flush rises again. cpl_flush_done is ignored while cmd_flush is 0.
+at which the core is out of reset and samples cpl_flush_done high. The switch must then lower cpl_flush_done at the
+first rising edge at which it samples cmd_flush low, so that cpl_flush_done is low from the second cycle in which
+cmd_flush is low, and it must not raise it again before cmd_flush rises again. cmd_valid rises at the earliest in that
+second cycle, so a later core reset never finds cpl_flush_done still high from this flush once a command has been
+sent. A switch that lowers cpl_flush_done later lets such a reset end its flush at once, and beats of the commands sent
+in between reach new slots. cpl_flush_done is ignored while cmd_flush is 0.
 
 If cpl_flush_done is already high when the core leaves reset, the flush ends in the second cycle after the release.
 A new rst_core_n during a flush restarts it.
@@ -744,8 +789,10 @@ Every error is handled at once. None leaves a slot waiting.
      - beat used, the member's read finishes, no sector error flag
      - CPL_ERROR_COUNT, cause CPL_ERROR
 
-A dropped beat never reaches the banks. Each beat in error counts once, so the remaining beats of a read that ended
-early with cpl_tlast count one each as beats for a finished member.
+A completion beat is checked for the first three completion errors in the order of the table, and the first that
+applies decides its outcome. A dropped beat never reaches the banks. Each beat in error counts once, however many
+rules it breaks, so the remaining beats of a read that ended early with cpl_tlast count one each as beats for a
+finished member.
 
 A read that never returns is not an error that the block can see. Its slot waits, and the later slots wait behind it
 in host order. The recovery is rst_core_n and the flush.
@@ -795,12 +842,13 @@ Concurrent requests
    * - W1C write to IRQ_STATUS and a new event of the same cause
      - The event wins when it falls in the clear cycle or later, and the cause stays set.
    * - Counter read and counter increment
-     - As given in Register bus. Events in the last two clk_core cycles may or may not be included.
+     - As given in Register bus. An event whose event cycle is the last cycle before rvalid rises is not included.
    * - rst_cfg_n while a slot is being allocated
      - Allocation and the member-table copy stop before the register block is reset, so the slot is allocated either
        wholly before the reset with the old values or after ENABLE is set again.
    * - rst_core_n during a clock switch
-     - The switch is forced to clk_full and completes. The core leaves reset on clk_full and then follows hold_req.
+     - The switch is forced to clk_full and completes. The core leaves reset on clk_full, and the switch follows
+       hold_req once its reset hand-over has ended.
    * - hold_req change during a switch
      - Held back until the switch completes, then followed.
    * - Completion beats after a core reset

@@ -69,12 +69,11 @@ Units
      - 400
    * - descriptor input
      - ``dre_desc_in``
-     - skid buffer, four-entry FIFO, descriptor checks
+     - input register, four-entry queue, descriptor checks
      - 800
    * - sequencer
      - ``dre_sequencer``
-     - slot allocation, slot context with a, b and tag, member commands, retire FIFO, flush, core copy of the member
-       table
+     - slot allocation, member commands, retire queue with a, b and tag, flush, core copy of the member table
      - 2,300
    * - completion front
      - ``dre_cpl_in``
@@ -88,11 +87,11 @@ Units
      - 4 x 2,300
    * - readout
      - ``dre_readout``
-     - head-slot selection, word counter, read request register, output credits
+     - head-slot selection, word counter, issue registers, output credits, word context carried to W
      - 600
    * - output buffer
      - ``dre_out_buf``
-     - six entries with fall-through head
+     - six-entry shift register whose head drives recon_*
      - 1,200
    * - fabric stages
      - ``dre_fabric_stage``
@@ -111,6 +110,137 @@ multiplier (``dre_gf_mul``) and the SRAM wrapper (``dre_sram_2p``) are used insi
 The SRAM is RM_IHPSG13_2P_512x32_c2_bm_bist. Macro k of a bank holds bits [32k+31:32k] of every word, that is bytes
 4k to 4k+3. Port A writes and port B reads. The bit masks are tied high, the BIST inputs are tied low, and A_DLY and
 B_DLY are tied high as the macro's datasheet requires.
+
+Each slice holds two SRAM wrappers, ``bank_p`` and ``bank_q``, and each wrapper holds one macro named ``memory``. The
+eight macros are therefore ``u_slice0/bank_p/memory`` to ``u_slice3/bank_q/memory``. The wrapper ports are clk,
+write_enable, write_address, write_data, read_enable, read_address and read_data. Both macro ports take the core clock.
+Port A is enabled only for a write (A_MEN and A_WEN from write_enable, A_REN low) and port B only for a read (B_MEN and
+B_REN from read_enable, B_WEN low).
+
+Unit connections
+----------------
+
+All unit connections are on the core clock except irq_clear, which comes from a clk_cfg register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 18 34
+
+   * - Signals
+     - From
+     - To
+     - Meaning and timing
+   * - dq_valid, dq_sector, dq_mask, dq_set, dq_tag
+     - descriptor input
+     - sequencer
+     - head of the descriptor queue
+   * - dq_pop
+     - sequencer
+     - descriptor input
+     - the head is allocated a slot in this cycle
+   * - desc_error
+     - descriptor input
+     - event counters
+     - pulse in the cycle after the descriptor check
+   * - alloc_valid, alloc_slot, alloc_mask
+     - sequencer
+     - completion front
+     - one cycle after dq_pop, clear the slot's state and load its survivor mask
+   * - core_member_c, core_member_p
+     - sequencer
+     - completion front
+     - core copy of the member table
+   * - flush_busy
+     - sequencer
+     - completion front
+     - equal to cmd_flush
+   * - head_valid, head_slot, head_a, head_b, head_tag
+     - sequencer
+     - readout
+     - head of the retire queue
+   * - head_pop
+     - readout
+     - sequencer
+     - the readout starts on the head slot in this cycle
+   * - ro_issue, ro_slot, ro_word
+     - readout
+     - completion front
+     - issue registers, a readout read in T
+   * - slot_complete, slot_complete_next
+     - completion front
+     - readout
+     - slot completion flags and their next state
+   * - slot_error
+     - completion front
+     - readout
+     - sector error flags, set at the end of T
+   * - cpl_error
+     - completion front
+     - event counters
+     - pulse in the cycle after the T stage of a beat in error
+   * - op_valid, op_write, op_addr, op_first, op_fwd, op_c, op_p, op_data
+     - completion front
+     - slices
+     - the operation in T, sampled into the R registers
+   * - rc_a, rc_b, rc_half
+     - readout
+     - slices
+     - coefficients and, at 8 columns, the half of the word in W
+   * - recon_data
+     - slices
+     - output buffer
+     - rebuilt word, combinational from the W registers
+   * - ob_valid, ob_tag, ob_last, ob_err
+     - readout
+     - output buffer
+     - the rebuilt word in W is written into the buffer at the end of the cycle
+   * - recon_pop
+     - output buffer
+     - readout
+     - handshake on recon_*, returns a credit
+   * - free_valid, free_slot, sector_done
+     - readout
+     - sequencer, completion front, event counters
+     - in the cycle in which word 31 of the slot is in W
+   * - irq_clear
+     - register block
+     - event counters
+     - one clk_cfg cycle, applied in the core cycle in which cfg_phase is 0
+   * - cfg_hold
+     - clock and reset logic
+     - sequencer
+     - rst_cfg_n synchronized, stops allocation and the member-table copy
+
+Descriptor input and sequencer
+------------------------------
+
+The descriptor input takes a descriptor into an input register and checks it in the next cycle. A good descriptor
+moves into a four-entry queue, and a descriptor in error is dropped. desc_ready is a register that is high while the
+input register and the queue together hold fewer than four descriptors, so the block never holds more than four.
+
+The sequencer allocates a slot to the head of the queue only while the command stream is idle, that is while
+cmd_valid is low, so one cycle without a command separates the commands of two descriptors. It takes the
+lowest-numbered free slot. The slot number, A and B of the descriptor's coefficient set and the tag go into the retire
+queue, a ring of 16 entries with a read and a write pointer. A pop by the readout moves only the read pointer, because
+head_pop comes late in the cycle from the readout's issue decision.
+
+The core copy of the member table is loaded from the registers in every cycle in which no slot is allocated and
+cfg_hold is low. rst_core_n resets the copy to the reset table given in Stripes and syndromes, and it is loaded again
+in the first cycle after the release unless the register block is in reset.
+
+Register block and event counters
+---------------------------------
+
+The register block decodes address bits [11:2]. It holds one write address, one write data word and one read
+address. A write is performed once its address and data are both held and no write response is pending. A read waits
+only for a write that has both halves held, so it never overtakes such a write.
+
+The event counters and the interrupt causes are core registers. A write of 1 to IRQ_STATUS gives irq_clear, a pulse
+of one clk_cfg cycle, which spans two core cycles. The event counters apply it only in the core cycle in which
+cfg_phase is 0, the first after the clk_cfg edge that launched it, so each clear acts exactly once, and an event in
+that cycle keeps its cause set. The stall condition (recon_tvalid high and recon_tready low) is registered before it
+is counted, because recon_tready is a port with an input delay of 3.4 ns. STALL_COUNT therefore counts a stall one
+cycle later than the other counters count their events.
 
 
 Read-modify-write pipeline
@@ -138,7 +268,28 @@ Cycle  Stage  Work
 =====  =====  ==========================================================================================
 
 The read address is sampled at the end of R and the write at the end of W, so the read-modify-write turn is exactly
-three cycles.
+three cycles. Every operation reads both banks, and only ingest operations write.
+
+Completion front
+----------------
+
+The completion port feeds a head register, which holds the beat in T, and one skid entry behind it. The head fires
+in every cycle in which the readout does not issue. cpl_tready is a register that is high when the skid entry will be
+empty in the next cycle. While the head waits for a readout read, one more beat is taken into the skid entry and
+cpl_tready then falls. cpl_tready is low in reset and in the first cycle after the core leaves reset. During a flush
+every beat is taken and dropped at the port, so it never reaches the head register.
+
+A beat in T is checked in this order:
+
+#. the slot is allocated,
+#. the member is in the slot's survivor mask,
+#. the member's read has not finished.
+
+A beat that fails a check is dropped and does not reach the banks. A beat that passes all three is used and written,
+even when its cpl_tlast comes early or is missing on beat 31. Each beat in error gives one cpl_error pulse, in the
+cycle after its T stage, however many rules it breaks. A used beat with an early cpl_tlast sets the slot's sector
+error flag at the end of its T stage. The flag is final from the cycle after the T stage of the beat that completes
+the slot until the slot is freed, and the readout samples it with each word in T.
 
 Forwarding
 ----------
@@ -170,27 +321,42 @@ bitmaps and beat counters of a slot are cleared when the slot is allocated.
 Readout
 -------
 
-The readout starts on the head slot of the retire FIFO as soon as that slot is complete. It uses the completion
-front's next-state completion flags, so it can start in the cycle after the last beat passes T. It copies the slot's a,
-b and tag into its own registers and carries them with each word through R, A and X to W. The reconstruct columns work
-combinationally on the W registers, and the output buffer stores the tag, the last-word flag and the sector error flag
-beside the data. Back-to-back readouts of two slots therefore never mix coefficients or tags. The slot returns to the
-free list when its word 31 enters the output buffer.
+The readout starts on the head slot of the retire queue as soon as that slot is complete and a credit is free. It uses
+the completion front's next-state completion flags, so it decides to issue word 0 in the cycle in which the slot's last
+beat passes T, and word 0 is in T one cycle later. It copies the slot's a, b and tag into its own registers and carries
+them with each word through R, A and X to W, together with the sector error flag sampled when the word is in T. The
+reconstruct columns work combinationally on the W registers, and the output buffer stores the tag, the last-word flag
+and the sector error flag beside the data. Back-to-back readouts of two slots therefore never mix coefficients or tags.
+The slot returns to the free list when its word 31 enters the output buffer.
 
 Output credits
 --------------
 
 The readout holds one credit for each of the six output buffer entries. A readout read takes a credit and a handshake
-on the reconstructed stream returns one, and a credit returned in a cycle can be used by the read decided in that same
-cycle. A word whose read request is registered in cycle n appears at the buffer head in cycle n + 5, so the loop is
-six cycles long and six credits sustain one word per cycle. When no credit is left, the readout leaves the read port
-to ingest until a credit returns. Output backpressure therefore never drops a word and never stops ingest.
+on the reconstructed stream returns one. A word whose read is in T in cycle n appears at the buffer head in cycle
+n + 5, so the loop from one issue decision to the next use of the same credit is six cycles long. A credit returned in
+a cycle is spent by the issue decision of that same cycle. Six credits then sustain one word per cycle, whereas a
+credit usable only in the next cycle would give six words in seven cycles. recon_tready therefore runs through the
+issue decision into the issue registers within the cycle, after its input delay of 3.4 ns at full rate, and that path
+is timed like any other.
+
+When no credit is left, the readout leaves the read port to ingest until a credit returns. Output backpressure
+therefore never drops a word and never stops ingest.
+
+Output buffer
+-------------
+
+The output buffer is a shift register of six entries, each holding a word, its tag, its last-word flag and its sector
+error flag. Entry 0 is the head. It drives recon_tdata, recon_tlast and recon_tuser straight from its flip-flops, and
+recon_tvalid is its occupancy flag. A handshake on the reconstructed stream moves every entry down by one, and a word
+from W is written into the lowest entry that is free after that move. A word written at the end of cycle n into an
+empty buffer is on recon_* in cycle n + 1, without a combinational path from the reconstruct columns to the ports.
 
 Latency
 -------
 
 The latency is counted from the handshake of a slot's last completion beat (cycle 0) to the first cycle in which its
-word 0 is valid on the reconstructed stream. The slot is assumed to be at the head of the retire FIFO, with the read
+word 0 is valid on the reconstructed stream. The slot is assumed to be at the head of the retire queue, with the read
 port and credits free.
 
 =====  =====================================================================
@@ -198,7 +364,7 @@ Cycle  Event
 =====  =====================================================================
 0      last beat accepted
 1      T stage, member done, slot completion visible to the readout
-2      readout request register holds word 0 (T of the readout)
+2      issue registers hold word 0 (T of the readout)
 3      R
 4      A
 5      X
@@ -212,11 +378,11 @@ entry directly, without a further register stage.
 Throughput
 ----------
 
-A sector with s survivors needs 32·s ingest operations and 32 readout operations in the T stage, so it takes
-32·(s + 1) cycles. With six survivors this is 224 cycles, which is the target. The read port is then never idle while
-either side has work, which assumes that the drive-port switch offers a beat whenever cpl_tready is high and that
-recon_tready stays high. At 117.5 MHz a sector takes 1.91 us, which is about 269 MB/s of rebuilt data and 1.61 GB/s of
-completion data (86% of the completion port).
+A sector with s survivors needs 32·s ingest operations and 32 readout operations in the T stage, so with 16 reconstruct
+columns it takes 32·(s + 1) cycles. With six survivors this is 224 cycles, which is the target. The read port is then
+never idle while either side has work, which assumes that the drive-port switch offers a beat whenever cpl_tready is
+high and that recon_tready stays high. At 117.5 MHz a sector takes 1.91 us, which is about 269 MB/s of rebuilt data and
+1.61 GB/s of completion data (86% of the completion port).
 
 With 16 slots, the engine keeps its full rate as long as the drive-port switch returns all reads of a sector within
 about 15 sector times (3,360 cycles, or 28.6 us at full rate), because one slot is always being read out.
@@ -224,31 +390,40 @@ about 15 sector times (3,360 cycles, or 28.6 us at full rate), because one slot 
 Reconstruct columns
 -------------------
 
-The top-level parameter ``RECON_COLUMNS`` sets the number of byte columns in the reconstruct path. The legal values
-are 8 and 16, and 16 is used.
+The top-level parameter ``RECON_COLUMNS`` sets the number of byte columns in the reconstruct path. Only 8 and 16 are
+implemented, and any other value stops elaboration. The block is built with 16.
+
+With 16 columns each slice rebuilds its four bytes in W in one cycle, so a readout word takes one read-port cycle.
+With 8 columns the readout issues every word twice, in back-to-back cycles, once for each half, and the second issue
+takes no credit. rc_half selects the half in W. In the first of the two cycles each slice rebuilds its bytes 0 and 1
+and holds them in a register for one cycle. In the second it rebuilds bytes 2 and 3, and the whole word enters the
+output buffer. Only the second issue counts as a word for the output buffer and for freeing the slot.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 20 20 22 18 20
 
    * - RECON_COLUMNS
-     - Words per cycle
-     - Cycles per sector (six survivors)
-     - Reconstruct cells (estimate)
+     - Read-port cycles per word
+     - Cycles per sector, six survivors
+     - Drain latency
+     - Synthesized cells
    * - 16
      - 1
      - 224
-     - 4,800
+     - 7 cycles
+     - to be measured
    * - 8
-     - 1/2
+     - 2
      - 256
-     - 2,600
+     - 8 cycles
+     - to be measured
 
-A column is two GF(2\ :sup:`8`) multipliers of about 150 cells each and an 8-bit XOR, about 300 cells. At 8 columns
-each word stays in W for two cycles while its two halves are rebuilt in turn, which adds a half-word selector and
-saves about 2,200 cells, 10% of the block. Only 16 columns meet the throughput target of 224 cycles, and the block is
-well under its cell limit of 60,000, so the saving is not taken.
-
+RECON_COLUMNS is 16 because of the throughput goal. At most 224 cycles per sector with six survivors leaves exactly
+one read-port cycle for each readout word, since the 192 ingest beats and the 32 readout words take 224 cycles
+between them. At 8 columns the readout words take 64 cycles and a sector takes 256. A column is two
+GF(2\ :sup:`8`) multipliers of about 150 cells each and an 8-bit XOR, about 300 cells (estimate), so the eight columns
+that 16 adds cost about 2,400 cells, about a tenth of the block.
 
 Clocks and modes
 ================
@@ -282,28 +457,59 @@ Full is the main mode. Each mode has its own constraint file and its own sign-of
 Clock switch
 ------------
 
-The clock switch (``dre_clock_switch``) is a glitch-free two-input multiplexer. The asynchronous request hold_req is
-synchronized by two flip-flops on clk_core into a select register, and the select register may change only while the
-switch is idle, that is while both sides have settled on the current selection. A switch therefore always completes
-before the next one starts, and a change of hold_req during a switch waits for it.
+The clock switch (``dre_clock_switch``) is a glitch-free two-input multiplexer. It has a full side clocked by
+clk_full, a hold side clocked by clk_hold, and a select side clocked by the core tree clock after the test clock
+multiplexer.
 
-Each side synchronizes the selection with two flip-flops on its own rising edge, synchronizes the other side's enable
-with two more, and updates its enable register on its own falling edge. A side turns its enable on only after it has
-seen the other side's enable off, so both enables are never on together. The output is a NAND of the two gated
-clocks, each gated by a NAND with its enable, built from kit cells. The paths from each clock port to the output are
-matched inverting stages with equal loads, kept dont_touch.
+The select side synchronizes hold_req with two flip-flops into the select register sel, which may change only while
+the switch is idle. The switch is idle when the select side sees, through synchronizers of its own, the enable of the
+selected source on and the other enable off, the core reset released, and the reset hand-over ended (see Switch after
+a core reset). A switch therefore always completes before the next one starts, and a change of hold_req during a
+switch waits for it. hold_ack is a core register that is 1 when the select side sees the hold enable on and the full
+enable off, so it changes at the third clk_core rising edge from the new source.
+
+Each of the other two sides synchronizes sel with two flip-flops on its own rising edge, synchronizes the other
+side's enable with two more, and updates its enable register on its own falling edge. A side turns its enable on only
+after it has seen the other side's enable off, so the two enables are never on together once the first reset
+hand-over after power-up has ended.
+
+The output stage is built from kit cells with fixed instance names, kept dont_touch.
+
+==============================  ===============  ===============================================
+Instance                        Cell             Function
+==============================  ===============  ===============================================
+``full_inv0``, ``full_inv1``    sg13g2_inv_2     clk_full through two inversions
+``full_nand``                   sg13g2_nand2_2   clk_full gated by the full enable, inverted
+``hold_inv0``, ``hold_inv1``    sg13g2_inv_2     clk_hold through two inversions
+``hold_nand``                   sg13g2_nand2_2   clk_hold gated by the hold enable, inverted
+``out_nand``                    sg13g2_nand2_2   switch output
+==============================  ===============  ===============================================
 
 Half a clk_full period is 4.255 ns, and no pulse of the switched clock may be shorter than 4.25 ns. This leaves 5 ps
-for duty-cycle distortion on the whole path from the port to the switch output, and the matched stages are sized for
-that at every corner.
+for duty-cycle distortion on the whole path from the port to the switch output. Both clock paths therefore have the
+same cells with the same loads, and the stages are sized for that limit at every corner.
 
-The time a switch takes follows from the synchronizers. From the change of the select register, the old side needs up
-to three of its periods to see it and half a period more to drop its enable. The new side then needs up to three of
-its periods to see that enable off, half a period to raise its own enable and half a period to its first rising edge.
+The enable registers drive their NANDs directly. An enable changes one clock-to-output delay after the falling edge of
+its clock, which must be later than the same falling edge reaches the NAND through the two inverters. The clock gating
+check on each NAND covers this.
+
+The switch registers have no reset. A core reset reaches them only through their synchronizers, which keeps clk_core
+running. At power-up the enables start in an unknown state, and both can be on until the first reset hand-over has
+ended, so the core clock can carry short pulses during the power-up reset. Both oscillators must run throughout it.
+
+Switch time
+-----------
+
+A switch starts when the select register changes and ends at the first rising edge of the new source at the switch
+output. The old side sees the change after two of its periods, because the select register is clocked by the old
+source, and drops its enable half a period later. The new side then needs two or three of its periods to see that
+enable off, half a period to raise its own enable and half a period to its first rising edge. In the table, the first
+figure holds when no synchronizer stage goes metastable, as in a simulation without delays. The figure in parentheses
+allows one more period for each synchronizer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 24 16 20
+   :widths: 20 22 24 16 18
 
    * - Direction
      - Old side stops
@@ -311,37 +517,78 @@ its periods to see that enable off, half a period to raise its own enable and ha
      - Total
      - Longest clock gap
    * - clk_full to clk_hold
-     - 3 x 8.51 + 4.26 = 30 ns
-     - 3 x 20 + 10 + 10 = 80 ns
-     - about 110 ns
-     - about 85 ns
+     - 2 x 8.51 + 4.26 = 21.3 ns (30 ns)
+     - 20 to 40 + 10 + 10 = 40 to 60 ns (80 ns)
+     - 61 to 81 ns (110 ns)
+     - 64 ns (85 ns)
    * - clk_hold to clk_full
-     - 3 x 20 + 10 = 70 ns
-     - 3 x 8.51 + 4.26 + 4.26 = 34 ns
-     - about 105 ns
-     - about 45 ns
+     - 2 x 20 + 10 = 50 ns (70 ns)
+     - 8.51 to 17.02 + 4.26 + 4.26 = 17 to 26 ns (34 ns)
+     - 67 to 76 ns (105 ns)
+     - 36 ns (45 ns)
 
-Both directions complete within the limit of six clk_hold cycles (120 ns). Both oscillators must run during a switch.
-hold_ack reports the source in use once the switch has completed.
+Both directions complete within the limit of six clk_hold cycles (120 ns), counted from the change of the select
+register. Before that change, the hold_req synchronizer and the select register take two to three core cycles, or
+more while the switch is busy with the previous switch or a core reset. Both oscillators must run during a switch.
+
+Switch after a core reset
+-------------------------
+
+A core reset moves the switch to clk_full by a hand-over between the sides. The hold side sees rst_core_n through a
+synchronizer of its own and turns its enable off. The full side sees the hold side's synchronized reset through its
+own synchronizer and, while it does, treats the selection as clk_full, so it raises its enable once it has seen the
+hold enable off. The hold side stays forced off until it has seen, through a further synchronizer, that the full side
+has ended this forcing. The select side holds sel at clk_full while it sees the core reset, and after the release it
+keeps sel there until it sees the end of the hand-over through one more synchronizer.
+
+A switch starts when sel changes, so the switch that hold_req asks for after a core reset starts only when the
+hand-over has ended. From that change it is an ordinary switch, and it completes within six clk_hold cycles. If sel
+followed hold_req as soon as the core left reset, the switch could start while the hold side was still forced off.
+It would then wait for the hand-over, and with one more period allowed for each synchronizer it could take about
+140 ns from the change of sel.
+
+With hold_req high through a core reset, the core clock returns to clk_hold after the release of rst_core_n in these
+steps, when no synchronizer stage goes metastable.
+
+=====  ==========================================================================  =================
+Step   Work                                                                        Time
+=====  ==========================================================================  =================
+1      the hold side sees the release, two clk_hold stages                         20 to 40 ns
+2      the full side ends its forcing, two clk_full stages within one clk_hold     40 ns
+       period, and the hold side sees that, two clk_hold stages
+3      the select side sees the end of the hand-over, two clk_full stages, and     17.02 to 25.53 ns
+       sel changes in the next cycle
+4      the switch, up to the first clk_hold rising edge at the switch output       55 to 81 ns
+=====  ==========================================================================  =================
+
+The hand-over ends on a clk_hold rising edge 60 to 80 ns after the release. Steps 3 and 4 together take exactly four
+or five clk_hold periods (80 or 100 ns), because the hold side samples the full enable on its own edges. The switch
+therefore completes 140 to 180 ns after the release of rst_core_n. The testbench measured 168.65 ns, that is, a
+release seen by the hold side after 28.65 ns, the hand-over ended at 68.65 ns, and the first clk_hold edge 100 ns
+later. Each synchronizer stage that goes metastable can add one period of its clock, which bounds the time from the
+release at about 290 ns.
 
 Test clock multiplexers and clk_cfg
 -----------------------------------
 
-A test clock multiplexer (``dre_clock_mux``) after the switch selects clk_scan for the core tree while test_mode is 1,
-and a second one does the same in front of the clk_fab tree.
+A test clock multiplexer (``dre_clock_mux``, around sg13g2_mux2_2) after the switch selects clk_scan for the core tree
+while test_mode is 1, and a second one does the same in front of the clk_fab tree.
 
-clk_cfg is made by a kit clock gate (``dre_clock_gate``) on the core tree. Its enable is a core flip-flop that toggles
-every cycle, so clk_cfg rises on every other clk_core rising edge. In test mode the gate is held open by its test
-enable. The toggle is held at 0 while the register block is being reset, which stops clk_cfg for that time. Paths
-between clk_core and clk_cfg are synchronous and are timed in one clk_core period. Paths within clk_cfg have the full
-clk_cfg period.
+clk_cfg is made by a kit clock gate (``dre_clock_gate``, around sg13g2_slgcp_1) on the core tree. Its enable is the
+core register cfg_toggle. In every cycle cfg_toggle is loaded with 1 if cfg_req_n is 1, cfg_hold is 0 and cfg_toggle
+is 0, and with 0 otherwise. cfg_req_n is rst_cfg_n synchronized into clk_core, and cfg_hold is its inverse delayed by
+one cycle. Outside a register reset the toggle alternates, so clk_cfg rises on every other clk_core rising edge. In a
+register reset, clk_cfg stops before the register block reset asserts and starts again one core cycle after it
+releases (see Resets). cfg_toggle has no reset and rst_core_n does not touch it, so clk_cfg keeps running through a
+core reset. In test mode the gate is held open by its test enable. Paths between clk_core and clk_cfg are synchronous
+and are timed in one clk_core period. Paths within clk_cfg have the full clk_cfg period.
 
 The port ``cfg_phase`` carries the toggle. It is high in the clk_core cycle that ends on a clk_cfg rising edge, so a
 register-bus master running on the core clock can find the clk_cfg edges.
 
 The port ``clk_core_out`` is the core tree clock, taken from the tree and driven out through a clock buffer
-(``dre_clock_buf``). The neighbours on the west and east edges run from it, so that they stay synchronous to clk_core
-at both rates and through every switch. In shift mode it carries clk_scan.
+(``dre_clock_buf``, around sg13g2_buf_8). The neighbours on the west and east edges run from it, so that they stay
+synchronous to clk_core at both rates and through every switch. In shift mode it carries clk_scan.
 
 Uncertainty and derates
 -----------------------
@@ -365,9 +612,15 @@ and fast corners, in every mode.
 Clock-domain crossings
 ----------------------
 
-Data never crosses between clk_fab and the other clocks. The only asynchronous crossings are hold_req, the release of
-rst_core_n and rst_fab_n, the assertion and release of rst_cfg_n, and the signals inside the clock switch. Each goes
-through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``).
+Data never crosses between clk_fab and the other clocks. The only asynchronous crossings are these, and each goes
+through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``):
+
+* hold_req, into the select side of the clock switch,
+* the release of rst_core_n into the core and of rst_fab_n into the fabric stages,
+* both edges of rst_core_n into each side of the clock switch and into STATUS.CORE_RESET, which has its own
+  synchronizer because the core reset is asserted without a clock and may not reach a register's data input,
+* both edges of rst_cfg_n into clk_core,
+* the select register, the enables and the reset hand-over signals between the sides of the clock switch.
 
 
 Resets
@@ -379,18 +632,41 @@ Reset behaviour
 Each reset is asserted at an asynchronous input and released through a synchronizer in the clock domain that it
 clears. No port accepts a transfer while the logic behind it is in reset.
 
-rst_core_n clears the core, the sequencer, the slots, the output buffer and the event counters. It also forces the
-clock switch to clk_full through its own synchronizers in clk_hold and clk_full, so clk_core and clk_cfg keep running
-through a core reset. After the release the switch follows hold_req again. The core leaves reset with the flush
-request raised, as described below.
+rst_core_n clears the core, the sequencer, the slots, the output buffer and the event counters, and resets the core
+copy of the member table to the reset table. The core reset is asserted at once and released at the second clk_core
+rising edge after rst_core_n rises. rst_core_n also forces the clock switch to clk_full through its own synchronizers
+in clk_hold and clk_full, so clk_core and clk_cfg keep running through a core reset. After the release the switch
+follows hold_req again once the hand-over has ended (see Switch after a core reset). The core leaves reset with the
+flush request raised, as described below.
 
 rst_cfg_n restores the registers to their reset values and clears CTRL.ENABLE. It is not applied to the register
-block directly. It is first synchronized into clk_core, which stops slot allocation and freezes the core copy of the
-member table, and clk_cfg stops. Two clk_core cycles after the synchronized request the register block is reset.
-Slots in flight keep
-their a, b and the core copy of the member table, and run to completion.
+block directly. It is synchronized into clk_core as cfg_req_n, which falls at the second clk_core rising edge after
+rst_cfg_n falls. At the next edge cfg_hold rises, which stops slot allocation and freezes the core copy of the member
+table, and cfg_toggle is cleared, so clk_cfg rises for the last time at that edge at the latest. At the edge after
+that, cfg_rst_n_int resets the register block while clk_cfg is stopped. Slots in flight keep their a, b and the core
+copy of the member table, and run to completion.
+
+After rst_cfg_n rises, cfg_req_n rises at the second clk_core rising edge and cfg_hold falls at the third. At the
+fourth, cfg_rst_n_int releases the register block and cfg_toggle is set, so clk_cfg rises again at the fifth. No
+clk_cfg edge meets either edge of the register block reset.
+
+In each of these sequences, a first synchronizer stage that goes metastable moves the later steps one clk_core edge
+later.
 
 rst_fab_n clears the two fabric stages, which then hold zero.
+
+Registers without reset
+-----------------------
+
+Every register of the slices, the readout, the output buffer, the sequencer, the event counters and the fabric stages
+has an asynchronous reset, and so has every control register of the descriptor input, the completion front and the
+register block. Every flip-flop of the kit has a reset pin, so these resets cost no area. These registers have none:
+
+* the registers of the clock switch, which a core reset reaches through their synchronizers,
+* cfg_hold, cfg_rst_n_int and cfg_toggle, which follow the synchronized rst_cfg_n and must not depend on rst_core_n,
+* the stages of the ``dre_sync`` synchronizers,
+* data registers that are read only under a valid flag: the descriptor input register and queue, the data of the
+  completion head and skid entry, and the address and data holding registers of the register block.
 
 Minimum lengths
 ---------------
@@ -453,16 +729,16 @@ Allocation enable
 
 The sequencer allocates a slot only when all of these hold:
 
-* CTRL.ENABLE is 1 and the register block is out of reset,
+* CTRL.ENABLE is 1 and cfg_hold is 0, that is the register block is out of reset,
 * cmd_flush is 0,
 * a slot is free and a descriptor is queued,
-* the commands of the previous descriptor have all been sent.
+* cmd_valid is 0, that is the commands of the previous descriptor have all been sent.
 
 rst_cfg_n clears CTRL.ENABLE, so descriptors that arrive during or after a register reset wait in the queue until
 firmware has reloaded the member table and coefficient sets and set ENABLE again. They are never rebuilt with the
-reset values by mistake. The core copy of the member table is loaded from the registers in every clk_core cycle in
-which no slot is allocated and the register block is out of reset. A write to the member table therefore takes effect
-when the engine is next idle, and slots in flight never see it.
+reset values by mistake. The core copy of the member table is loaded only while no slot is allocated (see Descriptor
+input and sequencer), so a write to the member table takes effect when the engine is next idle, and slots in flight
+never see it.
 
 
 Floorplan
@@ -711,7 +987,8 @@ Verification
 ============
 
 The reference model and this specification come before the RTL. The self-checking testbench is written from the
-interface specification and compares every output word and tag with the model. Its runs are:
+interface specification and compares every output word and tag with the model. It drives every clk_core port and
+samples it at the falling edge of clk_core_out, half a core cycle away from the block's own edges. Its runs are:
 
 =============== ====================================================================================================
 Run             Checks
@@ -724,8 +1001,9 @@ backpressure    backpressure on every stream, recon_tready low for 40 cycles in 
 errors          every descriptor and completion protocol error
 events          events an odd number of cycles apart, counters, causes and interrupt
 resets          each reset alone in mid-traffic and at its minimum length, access in the first cycle after each
-resets_together the resets together at their minimum lengths from a random state
-switch          ten clock switches each way under load
+resets_together the resets together at their minimum lengths from a random state, once with hold_req high, and the
+                switch after the core reset
+switch          ten clock switches each way under load, the longest switch and the shortest clk_core_out phases
 fabric          the fabric stages, two clk_fab cycles, and their reset
 known_answer    fixed vectors for single and double loss with the reset member table
 =============== ====================================================================================================
@@ -734,10 +1012,59 @@ The project's own scripts cover the scan shift through every chain, a four-state
 simulation of the clock switch, the floorplan check, pin placement, insertion, skew and clock slew.
 
 
-Figures to be measured
-======================
 
-The figures below come from the runs and are filled in as the runs complete.
+Murphi models
+=============
+
+Two Murphi models check the slot protocol and the read-modify-write pipeline at the smallest sizes at which requests
+collide. They are run with rumur, outside CI. Their contents, checks, faulty variants and results are given in the
+Murphi models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 20 22
+
+   * - Model
+     - Covers
+     - Size
+     - Result
+   * - slot protocol
+     - descriptors, allocation, member commands, completions with every completion error, retire order, readout,
+       core reset and flush
+     - 2 slots, 2 members, 2 beats per read
+     - no error, 485,168 states
+   * - read-modify-write pipeline
+     - skid entry, stages T to W with W2 and W3, forwarding, word-arrival bits, readout reads, output credits, slot
+       free and reuse
+     - 2 slots, 1 word per slot, 3 beats per word
+     - no error, 1,834,393 states
+
+The slot protocol model leaves out survivor masks with a gap, such as members 0 and 2, and a core reset in the middle
+of a handshake, which the testbench covers. The pipeline model leaves out the GF(2\ :sup:`8`) arithmetic, the member
+table and the completion errors, and has one word per slot.
+
+The models led to these rules of the design:
+
+* A core reset that finds cpl_flush_done still high from the previous flush ends the new flush at once. A command
+  sent between the two flushes would then let stale beats into new slots. The block does not hold commands back
+  while cpl_flush_done is high, as the slot protocol model does. Instead the drive-port switch must lower
+  cpl_flush_done at the first edge at which it samples cmd_flush low, as given in the interface specification,
+  section Flush.
+* A beat that a slot still expects cannot be told from data, even when its command has not been sent yet or its read
+  has already ended without cpl_tlast. The drive-port switch must return exactly the beats that it was asked for.
+* The first readout read of a slot can follow the slot's last beat to the same word by one cycle, so readout reads
+  take forwarded values like ingest reads.
+* Readout reads write nothing. W2 and W3 copy W in every cycle, and only ingest writes are selected as forwarding
+  sources, which is equivalent to the model, where a readout operation is not copied into W2 and W3.
+
+The shortest trace of each faulty variant in the Murphi models document is a testbench case.
+
+
+Targets and measured figures
+============================
+
+The figures below come from the runs and are filled in as the runs complete. Figures from the testbench are from RTL
+simulation without delays.
 
 .. list-table::
    :header-rows: 1
@@ -749,11 +1076,11 @@ The figures below come from the runs and are filled in as the runs complete.
      - Run
    * - cycles per sector, six survivors
      - at most 224
-     - to be measured
+     - 224
      - workload
    * - drain latency
      - at most 8 cycles (7 planned)
-     - to be measured
+     - 7 cycles
      - latency
    * - synthesized cells
      - about 21,600
@@ -803,11 +1130,23 @@ The figures below come from the runs and are filled in as the runs complete.
      - reported
      - to be measured
      - sign-off
+   * - shortest clk_core_out phase, RTL
+     - at least 4.25 ns
+     - 4.255 ns
+     - switch
+   * - longest switch, from the change of hold_req, RTL
+     - at most 3 core cycles plus 6 clk_hold cycles
+     - 132.9 ns
+     - switch
+   * - switch to clk_hold after a core reset, from the release of rst_core_n, RTL
+     - 140 to 180 ns
+     - 168.65 ns
+     - resets_together
    * - shortest switched clock phase, slow, typical and fast
      - at least 4.25 ns
      - to be measured
      - switch netlist simulation
-   * - switch completion time
+   * - switch completion time, from the change of the select register
      - at most 6 clk_hold cycles
      - to be measured
      - switch netlist simulation

@@ -92,6 +92,19 @@ module dre_sequencer (
 
   assign flush_busy = cmd_flush;
 
+  // No slot is allocated until the acknowledge has fallen again, because a
+  // core reset before then would take that acknowledge as the end of its own
+  // flush while the new reads were still out.
+  reg flush_done_seen;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_done_seen <= 1'b0;
+    end else begin
+      flush_done_seen <= cpl_flush_done;
+    end
+  end
+
   // lowest free slot
   reg [15:0] slot_taken;
   wire [3:0] free_index = lowest_free(slot_taken);
@@ -99,7 +112,7 @@ module dre_sequencer (
   wire any_free = ~&slot_taken;
 
   // the command stream of the previous descriptor must have finished
-  wire allocate = dq_valid & ctrl_enable & ~cfg_hold & ~cmd_flush & any_free & ~cmd_valid;
+  wire allocate = dq_valid & ctrl_enable & ~cfg_hold & ~cmd_flush & ~flush_done_seen & any_free & ~cmd_valid;
 
   assign dq_pop = allocate;
 

@@ -1,0 +1,301 @@
+=============
+Murphi models
+=============
+
+Two Murphi models check the parts of Crocus-DRE where requests meet: the slot protocol between descriptors, member
+commands, completions and the output, and the read-modify-write pipeline that folds completion beats into the banks.
+Both are written at the smallest size at which requests collide and are checked by explicit state enumeration with
+rumur. They are not part of CI. ``make model`` runs ``models/run.sh``, which generates the verifier of each model,
+compiles it with ``cc -O2 -mcx16 -lpthread``, runs it on two threads and prints one verdict line per model. The
+script fails if rumur is missing, if a verifier does not build, if a model fails a check, or if a model gives no
+verdict within five minutes.
+
+Idle fields are undefined in both models (a free slot, an empty stage, a read that has ended), so that states which
+differ only in dead values are counted once.
+
+
+Slot protocol model
+===================
+
+``models/slot_protocol.m`` holds the host, the descriptor FIFO, the sequencer, the slot table, the completion front,
+the readout and output buffer, and the drive-port switch. Every rule is one transfer or one internal step, so that
+every order of arrival is explored. The switch returns the beats of each member read in order and interleaves reads
+freely. A core reset may come in any state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - model
+     - design
+   * - slots
+     - 2
+     - 16
+   * - members
+     - 2
+     - 8
+   * - beats per member read, words per sector
+     - 2
+     - 32
+   * - descriptor FIFO entries
+     - 1
+     - 4
+   * - output buffer entries
+     - 2
+     - 6
+   * - core resets per run
+     - 1
+     -
+   * - faulty beats per run
+     - 1
+     -
+
+The model contains:
+
+* descriptors with every non-empty survivor mask,
+* allocation of the lowest free slot, held while CTRL.ENABLE is 0 or the register block is in reset,
+* one command per survivor in ascending member order, all commands of one descriptor before the next,
+* beat counting per slot and member, member done at the last beat or at cpl_tlast, slot completion,
+* the completion errors a to e of the interface specification (section Formats),
+* the retire queue in allocation order, readout word by word with the slot's context carried by each word, and slot
+  free when the last word leaves reconstruct,
+* the core reset, which discards every descriptor in flight, and the flush handshake on cmd_flush and
+  cpl_flush_done with stale reads still held by the switch.
+
+Each bank word is reduced to the descriptor that wrote it, the set of members folded into it, and a flag for a
+contribution from elsewhere or twice. A completion beat that a state does not expect fails the model, except where
+the interface specification drops and counts it.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - ownership
+     - no two allocated slots hold one descriptor; a beat is folded only into the slot of the descriptor whose
+       command asked for it; no beat of a read sent before a core reset reaches the slot logic after the flush;
+       no live read is held by the switch while the flush runs
+   * - data
+     - every word read out holds exactly the survivors of its own descriptor, each once, or a subset of them when
+       the sector error is set; a word that no member wrote occurs only with the sector error; the beat counter
+       matches the beat number of the read
+   * - order
+     - commands in ascending member order without interleaving descriptors; retire queue in allocation order;
+       words and sectors reach the host in descriptor order
+   * - deadlock
+     - from every state after the last core reset the engine can deliver every accepted descriptor (rumur
+       liveness); these states reach every configuration that the earlier states reach, because a reset in the
+       start state is allowed
+
+Errors a, b and c are produced by an unrequested beat that the switch sends only where the slot does not expect
+that member, errors d and e by a read that ends early with cpl_tlast or that ends without it.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - memory
+   * - slot_protocol
+     - 485,168
+     - 3,163,673
+     - 16 s
+     - 34 MB
+
+No error is found. With three members the model reached 13.6 million states and did not finish its liveness pass
+within five minutes, so it was cut down to two. Survivor masks with a gap, such as members 0 and 2, are therefore
+not enumerated.
+
+Faulty variants
+---------------
+
+Each check was shown to fail on a variant of the model with one fault, and each trace is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - test case
+     - fault
+     - shortest trace
+   * - flush_done_still_high
+     - commands sent while cpl_flush_done is still high
+     - descriptor, flush ends, slot 0 allocated, command (slot 0, member 0) sent before the switch lowers
+       cpl_flush_done, core reset, the flush ends at once on the old cpl_flush_done, the stale beat reaches the
+       slot logic
+   * - reset_without_flush
+     - cmd_flush not set by the core reset
+     - descriptor, slot 0 allocated, command sent, core reset, the stale beat of slot 0 member 0 is taken as new
+       data
+   * - slot_reuse_after_reset
+     - arrival bits not cleared at allocation
+     - slot 0 receives both beats of member 0, core reset, flush, a new descriptor gets slot 0 and its member 0
+       read ends with cpl_tlast on beat 0; the first beat is folded into the old word instead of replacing it
+   * - single_survivor
+     - slot completion waits for every member, not every survivor
+     - a descriptor with one survivor never completes and the engine stops (liveness violated)
+
+Decisions
+---------
+
+The model needed these decisions, which the interface specification should state.
+
+* The interface specification lets a flush end at once if cpl_flush_done is still high when the core leaves
+  reset, and it does not bound how late the switch lowers cpl_flush_done after cmd_flush falls. A command sent in
+  that window and a core reset after it let stale beats in (case flush_done_still_high). The model therefore holds
+  cmd_valid low while cpl_flush_done is 1. The alternative is to require the switch to lower cpl_flush_done in the
+  cycle after it samples cmd_flush low.
+* A beat for a slot and member that the slot still expects, but whose command has not yet been sent, cannot be told
+  from real data. The model lets the switch send unrequested beats only where errors a, b or c catch them.
+* After a read ends without cpl_tlast the switch sends nothing more for it. A 33rd beat would be caught by error c
+  only while the slot is still held, and would be taken as data once the slot is reused.
+* CTRL.ENABLE and the register reset hold are one input, because both only stop allocation.
+* A core reset is one step. No transfer is taken in the reset, so the model does not cover a reset in the middle
+  of a handshake, which the testbench does.
+* The deadlock check asks that the engine can drain, not that it must, because the host and the switch may wait
+  for ever.
+
+
+Read-modify-write pipeline model
+================================
+
+``models/rmw_pipeline.m`` is the completion front and one bank slice, cycle by cycle. One rule is one core clock
+edge, with the inputs of that cycle (a completion beat or none, recon_tready, a descriptor or none) as the rule's
+parameters, and every register loads from the values before the edge. One bank stands for P and Q, since both share
+every control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - model
+     - design
+   * - slots
+     - 2
+     - 16
+   * - words per slot
+     - 1
+     - 32
+   * - beats per word (survivors)
+     - 3
+     - up to 8
+   * - bits per word
+     - 1
+     - 128 in P and in Q
+   * - skid entries
+     - 2
+     - 2
+   * - output credits and buffer entries
+     - 6
+     - 6
+
+The model contains:
+
+* the skid buffer with cpl_tready registered as not full,
+* the T stage with the beat counters, word-arrival bits, completion (registered and its next value), forwarding
+  compares against R, A and X, nearest first, with only ingest writes as sources,
+* the read port sampled at the end of R, DOUT into the old-value register at the end of A, X computing the new value
+  as (first arrival ? 0 : forwarded or old value) xor contribution, the write port sampled at the end of W, and the
+  W2 and W3 copies,
+* a readout issue register that takes the T stage ahead of ingest, the head slot of the retire queue started on
+  its completion next value, one credit taken per readout read and returned per output handshake,
+* slot free when the last readout word leaves W, and allocation of the lowest free slot.
+
+A read and a write on one address at one edge give POISON, a value outside the data range that stays POISON when
+folded. Words of a free slot and the bank at power-up also hold POISON, so any use of stale data fails a check.
+No stall or bypass is modelled beyond those that the specification states.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - data
+     - the old value used in X equals the architectural value, the xor of every earlier beat to the word since the
+       slot was allocated; a readout read sees the word's final value
+   * - ownership
+     - stale or colliding data shows as POISON and fails the data check
+   * - credits
+     - the credits, the readout reads in flight and the buffered words always add up to six; the buffer never takes
+       a seventh word
+   * - deadlock
+     - from every state the engine can free every slot and empty its buffer (rumur liveness)
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - memory
+   * - rmw_pipeline
+     - 1,834,393
+     - 8,083,936
+     - 113 s
+     - 115 MB
+
+No error is found. The safety checks alone take 23 s, and the liveness pass the rest. A first version with two words
+per slot and a beat counter per member did not finish within five minutes. Members are interchangeable in the
+pipeline, so the counters were reduced to the count of beats per word, with the word chosen by the switch, and each
+slot was cut to one word. Three beats per word are the fewest that put two writes ahead of a third, so forwarding
+priority is checked for each pair of W, W2 and W3.
+
+Faulty variants
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - test case
+     - fault
+     - shortest trace
+   * - same_word_gap_three
+     - no forward from W3
+     - slot 0 allocated, two beats to word 0 handshaken three cycles apart; the second beat's read meets the first
+       beat's write and X takes POISON
+   * - same_word_gap_one_two
+     - forwarding priority reversed (W3 first)
+     - three beats to word 0 with data 0, 1, 0 on consecutive cycles; the third takes the first beat's value
+       from W2 instead of the second beat's value from W
+   * - drain_forward
+     - readout reads not forwarded
+     - three beats to word 0 on consecutive cycles; the readout read is issued in the cycle after the last beat's
+       T and reads the bank before the last write lands
+   * - seven_sectors_stalled
+     - readout ignores the credits
+     - seven sectors complete one after the other with recon_tready low throughout; the seventh word overflows the
+       buffer
+
+Decisions
+---------
+
+* The readout of a slot starts in the cycle after its last beat passes T, so its read of that word always needs the
+  forward from W (case drain_forward). The latency of 8 cycles depends on this forward.
+* A word never written reads as zero through its arrival bit, not through the bank, which is never cleared.
+* The model allocates a slot at the same edge that frees it, one cycle earlier than the sequencer can, and lets the
+  switch return a beat in the cycle after allocation. Both are earlier than the design, so hazards are not hidden.
+* Readout reads write nothing, so a readout op in W is not copied into W2 and W3.
+* The GF(2^8) scaling, the reconstruct arithmetic, the member table and completion errors are left out. The slot
+  protocol model covers errors and words that are never written.
