@@ -108,9 +108,9 @@ Result
      - time
      - memory
    * - slot_protocol
-     - 485,168
-     - 3,163,673
-     - 16 s
+     - 484,688
+     - 3,160,965
+     - 14 s
      - 34 MB
 
 No error is found. With three members the model reached 13.6 million states and did not finish its liveness pass
@@ -130,7 +130,7 @@ Each check was shown to fail on a variant of the model with one fault, and each 
      - fault
      - shortest trace
    * - flush_done_still_high
-     - commands sent while cpl_flush_done is still high
+     - slot allocated while cpl_flush_done is still high
      - descriptor, flush ends, slot 0 allocated, command (slot 0, member 0) sent before the switch lowers
        cpl_flush_done, core reset, the flush ends at once on the old cpl_flush_done, the stale beat reaches the
        slot logic
@@ -153,9 +153,9 @@ The model needed these decisions, which the interface specification should state
 
 * The interface specification lets a flush end at once if cpl_flush_done is still high when the core leaves
   reset, and it does not bound how late the switch lowers cpl_flush_done after cmd_flush falls. A command sent in
-  that window and a core reset after it let stale beats in (case flush_done_still_high). The model therefore holds
-  cmd_valid low while cpl_flush_done is 1. The alternative is to require the switch to lower cpl_flush_done in the
-  cycle after it samples cmd_flush low.
+  that window and a core reset after it let stale beats in (case flush_done_still_high). The model therefore
+  allocates no slot while cpl_flush_done is 1, so no command leaves before the switch has lowered it. The alternative
+  is to require the switch to lower cpl_flush_done in the cycle after it samples cmd_flush low.
 * A beat for a slot and member that the slot still expects, but whose command has not yet been sent, cannot be told
   from real data. The model lets the switch send unrequested beats only where errors a, b or c catch them.
 * After a read ends without cpl_tlast the switch sends nothing more for it. A 33rd beat would be caught by error c

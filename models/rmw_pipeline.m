@@ -1,14 +1,10 @@
--- Crocus-DRE read-modify-write pipeline, one rule per core clock cycle.
--- Stages T R A X W with the W2 and W3 copies, the word-arrival bits, beat
--- counters, slot completion, readout reads with output credits, slot free
--- and reallocation. One bank stands for P and Q, which share every control.
--- A word is a 1-bit value with XOR as the fold; POISON is the value that a
--- read gets when a write to its address lands on the same edge, and the
--- content of a word that holds nothing of its slot.
+-- one rule is one core clock edge. One bank stands for P and Q, which share
+-- every control. POISON is what a read gets when a write to its address lands
+-- on the same edge, and what a word of a free slot holds.
 
 const
   SLOTS: 2;
-  MEMBERS: 4;
+  MEMBERS: 3;
   BEATS: 1;
   SKID: 2;
   CREDITS: 6;
@@ -18,12 +14,12 @@ const
 
 type
   slot_t: 0..SLOTS - 1;
-  member_t: 0..MEMBERS - 1;
   beat_t: 0..BEATS - 1;
   count_t: 0..BEATS;
   data_t: 0..POISON - 1;
   value_t: 0..POISON;
   credit_t: 0..CREDITS;
+  members_t: 0..MEMBERS;
 
   -- 0 none, 1 from W, 2 from W2, 3 from W3
   forward_t: 0..3;
@@ -37,7 +33,6 @@ type
     data: data_t;
     old: value_t;
     value: value_t;
-    expected: data_t;
   end;
 
   stage_t: record
@@ -47,7 +42,7 @@ type
 
   beat_in_t: record
     slot: slot_t;
-    member: member_t;
+    word: beat_t;
     data: data_t;
   end;
 
@@ -57,7 +52,7 @@ var
   skid_count: 0..SKID;
   cpl_ready: boolean;
   allocated: array [slot_t] of boolean;
-  count: array [slot_t] of array [member_t] of count_t;
+  count: array [slot_t] of array [beat_t] of members_t;
   arrived: array [slot_t] of array [beat_t] of boolean;
   complete: array [slot_t] of boolean;
 
@@ -83,7 +78,7 @@ var
   bank: array [slot_t] of array [beat_t] of value_t;
 
   -- drive-port switch, and the architectural value of every word
-  sent: array [slot_t] of array [member_t] of count_t;
+  sent: array [slot_t] of array [beat_t] of members_t;
   architectural: array [slot_t] of array [beat_t] of data_t;
 
 function fold(a: value_t; b: value_t): value_t;
@@ -111,6 +106,27 @@ begin
   return n;
 end;
 
+-- the architectural value before the op in X passed T: the word's value now,
+-- less the op itself and the writes to the same word behind it
+function expected(stage: stage_t): data_t;
+var value: data_t;
+begin
+  if stage.op.first then
+    return 0;
+  end;
+  value := architectural[stage.op.slot][stage.op.word];
+  if stage.op.write then
+    value := value ^ stage.op.data;
+  end;
+  if same_word(a_stage, stage.op.slot, stage.op.word) then
+    value := value ^ a_stage.op.data;
+  end;
+  if same_word(r_stage, stage.op.slot, stage.op.word) then
+    value := value ^ r_stage.op.data;
+  end;
+  return value;
+end;
+
 procedure empty(var stage: stage_t);
 begin
   undefine stage;
@@ -132,13 +148,40 @@ var new_x: stage_t;
 var new_a: stage_t;
 var s: slot_t;
 var k: beat_t;
-var m: member_t;
 var found: boolean;
 var popped: boolean;
 var free: boolean;
 var free_slot: slot_t;
 begin
   free := false;
+  -- X: first arrival reads as zero, else the nearest forward, else the SRAM
+  empty(new_x);
+  if x_stage.valid then
+    new_x := x_stage;
+    if x_stage.op.first then
+      old := 0;
+    else
+      switch x_stage.op.forward
+        case 1: old := w_stage.op.value;
+        case 2: old := w2_stage.op.value;
+        case 3: old := w3_stage.op.value;
+        else old := x_stage.op.old;
+      end;
+    end;
+    assert old = expected(x_stage) "X-stage old value differs from the architectural value";
+    if x_stage.op.write then
+      new_x.op.value := fold(old, x_stage.op.data);
+    else
+      assert old = architectural[x_stage.op.slot][x_stage.op.word]
+        "readout does not see the final value";
+      undefine new_x.op.value;
+    end;
+    undefine new_x.op.first;
+    undefine new_x.op.forward;
+    undefine new_x.op.data;
+    undefine new_x.op.old;
+  end;
+
   -- T: the readout issue register wins the read port over ingest
   has_op := false;
   took_skid := false;
@@ -150,8 +193,7 @@ begin
     op.first := !arrived[s][k];
   elsif skid_count > 0 then
     s := skid[0].slot;
-    m := skid[0].member;
-    k := count[s][m];
+    k := skid[0].word;
     undefine op;
     op.write := true;
     op.slot := s;
@@ -173,12 +215,6 @@ begin
     else
       op.forward := 0;
     end;
-
-    if op.first then
-      op.expected := 0;
-    else
-      op.expected := architectural[s][k];
-    end;
   end;
 
   -- T: beat counters, arrival bits, completion
@@ -192,8 +228,8 @@ begin
     else
       architectural[s][k] := architectural[s][k] ^ op.data;
     end;
-    count[s][m] := count[s][m] + 1;
-    complete_next[s] := forall n: member_t do count[s][n] = BEATS end;
+    count[s][k] := count[s][k] + 1;
+    complete_next[s] := forall j: beat_t do count[s][j] = MEMBERS end;
     for i: 0..SKID - 1 do
       if i + 1 < skid_count then
         skid[i] := skid[i + 1];
@@ -235,35 +271,6 @@ begin
     else
       read_word := read_word + 1;
     end;
-  end;
-
-  -- X: first arrival reads as zero, else the nearest forward, else the SRAM
-  empty(new_x);
-  if x_stage.valid then
-    new_x := x_stage;
-    if x_stage.op.first then
-      old := 0;
-    else
-      switch x_stage.op.forward
-        case 1: old := w_stage.op.value;
-        case 2: old := w2_stage.op.value;
-        case 3: old := w3_stage.op.value;
-        else old := x_stage.op.old;
-      end;
-    end;
-    assert old = x_stage.op.expected "X-stage old value differs from the architectural value";
-    if x_stage.op.write then
-      new_x.op.value := fold(old, x_stage.op.data);
-    else
-      assert old = architectural[x_stage.op.slot][x_stage.op.word]
-        "readout does not see the final value";
-      undefine new_x.op.value;
-    end;
-    undefine new_x.op.first;
-    undefine new_x.op.forward;
-    undefine new_x.op.data;
-    undefine new_x.op.old;
-    undefine new_x.op.expected;
   end;
 
   -- R: the read port samples the address; a write on the same edge and
@@ -346,7 +353,7 @@ begin
     assert cpl_ready "beat taken while cpl_tready is low";
     skid[skid_count] := beat;
     skid_count := skid_count + 1;
-    sent[beat.slot][beat.member] := sent[beat.slot][beat.member] + 1;
+    sent[beat.slot][beat.word] := sent[beat.slot][beat.word] + 1;
   end;
   cpl_ready := skid_count < SKID;
 
@@ -358,9 +365,9 @@ begin
         found := true;
         allocated[t] := true;
         complete[t] := false;
-        for n: member_t do
-          count[t][n] := 0;
-          sent[t][n] := 0;
+        for j: beat_t do
+          count[t][j] := 0;
+          sent[t][j] := 0;
         end;
         for j: beat_t do
           arrived[t][j] := false;
@@ -418,15 +425,15 @@ ruleset recon_ready: boolean; descriptor: boolean do
     cycle(false, beat, recon_ready, descriptor);
   end;
 
-  ruleset s: slot_t; m: member_t; d: data_t do
+  ruleset s: slot_t; k: beat_t; d: data_t do
     rule "cycle with a completion beat"
-      cpl_ready & allocated[s] & sent[s][m] < BEATS
+      cpl_ready & allocated[s] & sent[s][k] < MEMBERS
       & (!descriptor | exists t: slot_t do !allocated[t] end)
     ==>
     var beat: beat_in_t;
     begin
       beat.slot := s;
-      beat.member := m;
+      beat.word := k;
       beat.data := d;
       cycle(true, beat, recon_ready, descriptor);
     end;

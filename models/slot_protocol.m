@@ -1,8 +1,5 @@
--- Crocus-DRE slot protocol: descriptors, slots, member commands, completions,
--- readout in host order, core reset with the completion flush.
--- Each rule is one transfer or one internal step, so the rules interleave in
--- every order. Sizes are the smallest at which two slots, two descriptors of
--- one slot and two reads of one slot and member can meet.
+-- each rule is one transfer or one internal step, so rules interleave in
+-- every order
 
 const
   SLOTS: 2;
@@ -120,7 +117,7 @@ var
   resets_left: 0..RESETS;
   faults_left: 0..FAULTS;
 
--- helpers
+-- functions
 
 function mask_members(mask: mask_t): members_t;
 var result: members_t;
@@ -390,8 +387,10 @@ end;
 
 -- sequencer
 
+-- cpl_flush_done still high from the last flush would end the next one at
+-- once, so no slot is allocated until the switch has lowered it
 rule "allocate lowest free slot"
-  !held & !flush & !issuing & queue_count > 0
+  !held & !flush & !flush_done & !issuing & queue_count > 0
   & exists s: slot_t do !slots[s].allocated end
 ==>
 var s: slot_t;
@@ -433,10 +432,8 @@ begin
   undefine queue[queue_count];
 end;
 
--- cpl_flush_done still high from the last flush would end the next one at
--- once, so no command leaves until the switch has lowered it
 rule "issue member command"
-  issuing & !flush & !flush_done
+  issuing & !flush
 ==>
 var m: member_t;
 begin
