@@ -1,0 +1,29 @@
+# crocus_dre: bench, models, flow and sign-off, run from the project's root
+
+JOBS ?= 8
+config := signoff/crocus_dre.toml
+results := build/flow/results/ihp-sg13g2/crocus_dre/base
+
+.PHONY: ci function place early floorplan model flow signoff clean
+
+# continuous integration
+ci: function early floorplan
+
+function:
+	signoff run $(config) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+place:
+	$(MAKE) -C flow global_place NUM_CORES=$(JOBS)
+
+early: place
+	signoff run $(config) --early $(results)/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
+
+floorplan: place
+	PLACED_ODB=$(results)/3_3_place_gp.odb openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl
+
+# protocol and pipeline models, outside CI
+model:
+	sh models/run.sh
+
+clean:
+	rm -rf build/flow build/signoff build/model
