@@ -339,6 +339,8 @@ module crocus_dre_tb;
   int d_script_block [RING];
   longint d_last_beat_cycle [RING];
   int next_id = 0;
+  bit d_defer [RING];
+  bit defer_next = 1'b0;
 
   int exp_out [$];
   int cmd_exp [$];
@@ -418,6 +420,10 @@ module crocus_dre_tb;
   } inject_t;
 
   inject_t inject_queue [$];
+  int case_id = -1;
+  longint case_cycle [8][32];
+  longint inject_accept_cycle = 0;
+  logic [127:0] inject_accept_data = '0;
 
   int cpl_idle_pct = 0;
   int cpl_window = 64;
@@ -434,6 +440,10 @@ module crocus_dre_tb;
   int flush_delay = 0;
   int flush_delay_left = 0;
   int flushes = 0;
+  bit flush_lower_late = 1'b0;
+  bit flush_lower_armed = 1'b0;
+  bit cmd_block = 1'b0;
+  bit script_manual = 1'b0;
 
   // output sink
   int recon_ready_pct = 100;
@@ -495,6 +505,21 @@ module crocus_dre_tb;
   longint wr_done_cycle = 0;
   longint rd_done_cycle = 0;
 
+  // core reset release, counted in clk_core rising edges, and the flush that follows it
+  int release_edges = 0;
+  bit release_exact = 1'b0;
+  bit flush_done_edge = 1'b0;
+  bit exp_cmd_flush = 1'b1;
+  bit previous_cmd_flush = 1'b1;
+  realtime t_previous_core_rise = 0;
+
+  // descriptors held by the block: taken, not dropped and not yet seen with a command
+  int desc_held = 0;
+  int desc_drop_next = 0;
+  bit d_popped [RING];
+  int no_alloc_run = 0;
+  int desc_exact_cycles = 0;
+
   // clock monitor
 
   realtime t_core_rise = 0;
@@ -509,6 +534,12 @@ module crocus_dre_tb;
   realtime t_hold_req_fall = 0;
   realtime switch_max = 0;
   realtime switch_reset_max = 0;
+  realtime switch_reset_min = 1000;
+  realtime gap_hold_min = 1000;
+  realtime gap_full_min = 1000;
+  int reset_returns = 0;
+  int unclear_changes = 0;
+  realtime t_ambiguous = -1000;
   int switches_to_hold = 0;
   int switches_to_full = 0;
   realtime core_period_max = 0;
@@ -568,6 +599,22 @@ module crocus_dre_tb;
     t_full_rise = $realtime;
   end
 
+  // a release closer than 50 ps to a clock edge may take one more edge, so it is not checked to the cycle
+  always @(posedge clk_core_out) begin
+    flush_done_edge = cpl_flush_done;
+    if (!rst_core_n) begin
+      release_edges = 0;
+    end else begin
+      if (release_edges == 0) begin
+        release_exact = ($realtime - t_core_reset_release > 0.05) && (t_core_reset_release - t_previous_core_rise > 0.05);
+      end
+      if (release_edges < 1000000) begin
+        release_edges++;
+      end
+    end
+    t_previous_core_rise = $realtime;
+  end
+
   always @(posedge clk_hold) begin
     t_hold_rise = $realtime;
   end
@@ -624,7 +671,10 @@ module crocus_dre_tb;
     realtime request;
     realtime taken;
     realtime limit;
+    realtime gap;
+    realtime gap_floor;
     bit by_reset;
+    bit clear;
     rise = $realtime;
     core_reset_at_edge = !rst_core_n;
     #0.002;
@@ -636,6 +686,7 @@ module crocus_dre_tb;
       edge_source = SOURCE_HOLD;
     end else if (from_hold >= 0 && from_hold <= edge_tolerance) begin
       edge_source = source;
+      t_ambiguous = rise;
     end else begin
       edge_source = SOURCE_NONE;
       if (clock_checks_on) begin
@@ -673,6 +724,33 @@ module crocus_dre_tb;
         if (taken > limit) begin
           fail($sformatf("switch to %s took %0.3f ns from its request, over %0.3f ns", (edge_source == SOURCE_HOLD) ? "clk_hold" : "clk_full", taken, limit));
         end
+        // the new side starts only after two stages of its own clock have seen the old enable off. An edge
+        // shortly before, on which both clocks rose together, may have been the new clock's first one.
+        clear = (rise - t_ambiguous) > 1.5 * period_hold;
+        if (!clear) begin
+          unclear_changes++;
+        end
+        gap = clear ? rise - t_core_fall : 1000.0;
+        gap_floor = 2.0 * ((edge_source == SOURCE_HOLD) ? period_hold : period_full) - 0.5;
+        if (gap < gap_floor) begin
+          fail($sformatf("switch to %s: first edge %0.3f ns after the last edge of the old clock, under %0.3f ns", (edge_source == SOURCE_HOLD) ? "clk_hold" : "clk_full", gap, gap_floor));
+        end
+        if (edge_source == SOURCE_HOLD && gap < gap_hold_min) begin
+          gap_hold_min = gap;
+        end
+        if (edge_source == SOURCE_FULL && gap < gap_full_min) begin
+          gap_full_min = gap;
+        end
+        // hold_req high through a core reset: 140 to 180 ns from the release without metastable stages
+        if (clear && by_reset && edge_source == SOURCE_HOLD && hold_req && t_hold_req_rise < t_core_reset_assert) begin
+          reset_returns++;
+          if (taken < 139.5 || taken > 180.5) begin
+            fail($sformatf("return to clk_hold %0.3f ns after the release of rst_core_n, outside 140 to 180 ns", taken));
+          end
+          if (taken < switch_reset_min) begin
+            switch_reset_min = taken;
+          end
+        end
         if (edge_source == SOURCE_HOLD) begin
           switches_to_hold++;
         end else begin
@@ -703,8 +781,10 @@ module crocus_dre_tb;
     logic [7:0] mask;
     item = host_queue.pop_front();
     desc_accepted++;
+    desc_held++;
     mask = item.descriptor[39:32];
     if (item.descriptor[63:52] != 12'h000 || mask == 8'h00) begin
+      desc_drop_next++;
       exp_desc_errors++;
       exp_irq = exp_irq | IRQ_DESC_ERROR;
       return;
@@ -718,6 +798,8 @@ module crocus_dre_tb;
     d_error[id] = 1'b0;
     d_alloc[id] = 1'b0;
     d_hold[id] = item.hold;
+    d_defer[id] = defer_next;
+    defer_next = 1'b0;
     d_release[id] = 1'b0;
     d_scripted[id] = item.scripted;
     d_stripe[id] = item.stripe;
@@ -725,6 +807,8 @@ module crocus_dre_tb;
     d_target[id] = (item.target == 4'hF) ? -1 : int'(item.target);
     d_ka[id] = (item.ka == 8'hFF) ? -1 : int'(item.ka);
     d_commands_left[id] = popcount8(mask);
+    d_popped[id] = 1'b0;
+    d_accept_cycle[id] = cycle;
     d_beats_left[id] = 0;
     d_script_block[id] = $urandom_range(1, 4);
     for (int m = 0; m < 8; m++) begin
@@ -740,6 +824,40 @@ module crocus_dre_tb;
       d_pq_q[id][k] = '0;
     end
     exp_out.push_back(id);
+  endtask
+
+  // a slot may be allocated up to the second clk_core edge after rst_cfg_n falls, and its first command is offered
+  // a cycle later, so a slot seen this close to the assertion was allocated before the reset took effect
+  localparam int CFG_ALLOC_WINDOW = 5;
+  logic [7:0] snap_a [16];
+  logic [7:0] snap_b [16];
+  longint cfg_reset_cycle = -1000;
+  longint d_first_cmd_cycle [RING];
+  longint d_accept_cycle [RING];
+
+  // first cycle in which the command of a new slot is offered
+  task automatic allocation_seen(input int id, input int slot);
+    bit early;
+    early = (cycle - cfg_reset_cycle) <= CFG_ALLOC_WINDOW;
+    if (alloc_forbidden && !early) begin
+      fail($sformatf("slot %0d allocated to tag %h while CTRL.ENABLE is clear or the register block is in reset", slot, d_tag[id]));
+    end
+    if (slot_owner[slot] >= 0) begin
+      if (d_beats_left[slot_owner[slot]] != 0) begin
+        fail($sformatf("slot %0d reallocated to tag %h while tag %h still has reads outstanding", slot, d_tag[id], d_tag[slot_owner[slot]]));
+      end
+    end
+    slot_owner[slot] = id;
+    d_alloc[id] = 1'b1;
+    d_slot[id] = slot[3:0];
+    d_first_cmd_cycle[id] = cycle;
+    d_a[id] = early ? snap_a[d_set[id]] : shadow_a[d_set[id]];
+    d_b[id] = early ? snap_b[d_set[id]] : shadow_b[d_set[id]];
+    for (int m = 0; m < 8; m++) begin
+      d_c[id][m] = core_c[m];
+      d_p[id][m] = core_p[m];
+    end
+    allocated++;
   endtask
 
   // member command received from the design
@@ -762,24 +880,7 @@ module crocus_dre_tb;
       fail($sformatf("command %h, expected sector %h member %0d of tag %h", s_cmd_data, d_sector[id], member, d_tag[id]));
     end
     if (!d_alloc[id]) begin
-      if (alloc_forbidden) begin
-        fail($sformatf("slot %0d allocated to tag %h while CTRL.ENABLE is clear or the register block is in reset", slot, d_tag[id]));
-      end
-      if (slot_owner[slot] >= 0) begin
-        if (d_beats_left[slot_owner[slot]] != 0) begin
-          fail($sformatf("slot %0d reallocated to tag %h while tag %h still has reads outstanding", slot, d_tag[id], d_tag[slot_owner[slot]]));
-        end
-      end
-      slot_owner[slot] = id;
-      d_alloc[id] = 1'b1;
-      d_slot[id] = slot[3:0];
-      d_a[id] = shadow_a[d_set[id]];
-      d_b[id] = shadow_b[d_set[id]];
-      for (int m = 0; m < 8; m++) begin
-        d_c[id][m] = core_c[m];
-        d_p[id][m] = core_p[m];
-      end
-      allocated++;
+      allocation_seen(id, slot);
     end else if (slot != int'(d_slot[id])) begin
       fail($sformatf("command for member %0d of tag %h names slot %0d, its first command named %0d", member, d_tag[id], slot, d_slot[id]));
     end
@@ -794,7 +895,7 @@ module crocus_dre_tb;
     r_slot[r] = slot[3:0];
     reads.push_back(r);
     d_commands_left[id]--;
-    if (d_commands_left[id] == 0 && d_scripted[id]) begin
+    if (d_commands_left[id] == 0 && d_scripted[id] && !script_manual) begin
       build_script(id);
     end
   endtask
@@ -862,6 +963,8 @@ module crocus_dre_tb;
     last_progress = cycle;
     cpl_busy = 1'b0;
     if (cpl_kind == 1) begin
+      inject_accept_cycle = cycle;
+      inject_accept_data = cpl_tdata;
       if (s_cmd_flush) begin
         stale_accepted++;
       end else if (cpl_counts) begin
@@ -887,6 +990,9 @@ module crocus_dre_tb;
       d_pq_q[id][beat] = d_pq_q[id][beat] ^ gf_mul_word(c, cpl_tdata);
       d_beats_left[id]--;
       d_last_beat_cycle[id] = cycle - 1;
+      if (id == case_id) begin
+        case_cycle[member][beat] = cycle;
+      end
       if (cpl_tlast && beat < 31) begin
         d_error[id] = 1'b1;
         exp_cpl_errors++;
@@ -981,6 +1087,8 @@ module crocus_dre_tb;
     exp_stalls = 0;
     exp_irq = 3'h0;
     stall_left = 0;
+    desc_held = 0;
+    desc_drop_next = 0;
   endtask
 
   task automatic axi_abort();
@@ -1004,6 +1112,11 @@ module crocus_dre_tb;
   endtask
 
   task automatic cfg_reset_event();
+    for (int s = 0; s < 16; s++) begin
+      snap_a[s] = shadow_a[s];
+      snap_b[s] = shadow_b[s];
+    end
+    cfg_reset_cycle = cycle;
     axi_abort();
     shadow_cfg_reset();
     alloc_forbidden = 1'b1;
@@ -1050,6 +1163,11 @@ module crocus_dre_tb;
       return;
     end
     if (script.size() > 0) begin
+      // a negative entry is an idle cycle
+      if (script[0] < 0) begin
+        void'(script.pop_front());
+        return;
+      end
       offer_read(script.pop_front());
       return;
     end
@@ -1068,7 +1186,7 @@ module crocus_dre_tb;
         continue;
       end
       id = r_desc[r];
-      if (d_scripted[id]) begin
+      if (d_scripted[id] || d_defer[id]) begin
         continue;
       end
       near = 1'b0;
@@ -1137,9 +1255,18 @@ module crocus_dre_tb;
         end
       end
       default: begin
-        if (!s_cmd_flush) begin
+        // sampled low at the last edge, so lowered now even if a new core reset has raised cmd_flush again
+        if (flush_lower_armed) begin
           cpl_flush_done = 1'b0;
           flush_state = 0;
+          flush_lower_armed = 1'b0;
+        end else if (!s_cmd_flush) begin
+          if (flush_lower_late) begin
+            flush_lower_armed = 1'b1;
+          end else begin
+            cpl_flush_done = 1'b0;
+            flush_state = 0;
+          end
         end
       end
     endcase
@@ -1241,6 +1368,8 @@ module crocus_dre_tb;
     bit previous_phase;
     cycle++;
     edge_ok = checks_on && !core_reset_at_edge;
+    desc_held -= desc_drop_next;
+    desc_drop_next = 0;
 
     // handshakes at the rising edge that has just passed
     if (edge_ok && desc_valid && s_desc_ready) begin
@@ -1248,6 +1377,9 @@ module crocus_dre_tb;
       desc_valid = 1'b0;
     end
     if (edge_ok && s_cmd_valid && cmd_ready) begin
+      if (flush_done_edge) begin
+        fail("command transferred at an edge at which cpl_flush_done is still high from the last flush");
+      end
       command_received();
     end
     if (edge_ok && cpl_tvalid && s_cpl_tready) begin
@@ -1279,7 +1411,7 @@ module crocus_dre_tb;
       flush_step();
       if (cfg_window > 0) begin
         cfg_window = rst_cfg_n ? cfg_window + 1 : 1;
-        if (cfg_window > 12) begin
+        if (cfg_window > 4) begin
           cfg_window = 0;
         end
       end
@@ -1293,7 +1425,7 @@ module crocus_dre_tb;
         desc_valid = 1'b1;
         desc_data = host_queue[0].descriptor;
       end
-      cmd_ready = (cmd_ready_pct >= 100) || ($urandom_range(0, 99) < cmd_ready_pct);
+      cmd_ready = !cmd_block && ((cmd_ready_pct >= 100) || ($urandom_range(0, 99) < cmd_ready_pct));
       if (!cpl_busy) begin
         cpl_tvalid = 1'b0;
         pick_completion();
@@ -1332,6 +1464,54 @@ module crocus_dre_tb;
     s_cfg_irq = cfg_irq;
     if (!checks_on) begin
       return;
+    end
+
+    // the cycles after the release of rst_core_n
+    if (!rst_core_n) begin
+      exp_cmd_flush = 1'b1;
+    end else if (!release_exact) begin
+      exp_cmd_flush = s_cmd_flush && exp_cmd_flush;
+    end else if (release_edges >= 3 && flush_done_edge) begin
+      exp_cmd_flush = 1'b0;
+    end
+    if (!rst_core_n && !s_cmd_flush) begin
+      fail("cmd_flush low during rst_core_n");
+    end
+    if (rst_core_n && release_exact && release_edges >= 1 && release_edges <= 2 && (s_desc_ready || s_cpl_tready || !s_cmd_flush || s_cmd_valid || s_recon_tvalid)) begin
+      fail($sformatf("clk_core cycle %0d after the release of rst_core_n, before the core is out of reset for a cycle: desc_ready %b cpl_tready %b cmd_flush %b cmd_valid %b recon_tvalid %b", release_edges, s_desc_ready, s_cpl_tready, s_cmd_flush, s_cmd_valid, s_recon_tvalid));
+    end
+    if (rst_core_n && release_exact && release_edges == 3 && (!s_desc_ready || !s_cpl_tready)) begin
+      fail($sformatf("clk_core cycle 3 after the release of rst_core_n, the second after the core left reset: desc_ready %b cpl_tready %b", s_desc_ready, s_cpl_tready));
+    end
+    if (rst_core_n && s_cmd_flush != exp_cmd_flush) begin
+      fail($sformatf("cmd_flush is %b in clk_core cycle %0d after the release of rst_core_n, expected %b from cpl_flush_done", s_cmd_flush, release_edges, exp_cmd_flush));
+      exp_cmd_flush = s_cmd_flush;
+    end
+    if (previous_cmd_flush && !s_cmd_flush && s_cmd_valid) begin
+      fail("cmd_valid high in the first cycle after cmd_flush fell");
+    end
+    previous_cmd_flush = s_cmd_flush;
+
+    // descriptors held, with an allocation counted from the first cycle that shows its command
+    if (s_cmd_valid && cmd_exp.size() > 0) begin
+      if (!d_popped[cmd_exp[0] / 8]) begin
+        d_popped[cmd_exp[0] / 8] = 1'b1;
+        desc_held--;
+        allocation_seen(cmd_exp[0] / 8, int'(s_cmd_data[38:35]));
+      end
+    end
+    no_alloc_run = (alloc_forbidden || s_cmd_flush) ? no_alloc_run + 1 : 0;
+    if (rst_core_n && (release_edges >= 3 || !release_exact)) begin
+      if (desc_held < 4 && !s_desc_ready && (release_exact || release_edges > 6)) begin
+        fail($sformatf("desc_ready low with %0d descriptors held", desc_held));
+      end
+      // with no allocation possible, the count is exact
+      if (no_alloc_run >= 8) begin
+        desc_exact_cycles++;
+        if (s_desc_ready && desc_held >= 4) begin
+          fail($sformatf("desc_ready high with %0d descriptors held and no slot allocated", desc_held));
+        end
+      end
     end
 
     // port rules
@@ -1752,7 +1932,105 @@ module crocus_dre_tb;
     if (latency_max > 8) begin
       fail($sformatf("latency: %0d cycles from the last completion beat to recon_tvalid, over 8", latency_max));
     end
+    // slot protocol case single_survivor: a slot with one survivor completes, for each member
+    for (int m = 0; m < 8; m++) begin
+      send(make_descriptor($urandom(), 8'h01 << m, 4'($urandom()), 8'(8'hE0 + m), 12'h000), normal_plan(), 1'b0, 1'b0);
+      wait_idle(1000, "single survivor");
+    end
     check_counters("latency");
+  endtask
+
+  // one descriptor whose beats follow a script written here
+  task automatic scripted_descriptor(input logic [7:0] mask, input logic [63:0] plan, output int x, output int order [8]);
+    int serial;
+    int count;
+    serial = next_id;
+    send(make_descriptor($urandom(), mask, 4'($urandom()), 8'($urandom()), 12'h000), plan, 1'b0, 1'b1);
+    while (next_id == serial) begin
+      mid_cycle();
+    end
+    x = serial % RING;
+    case_id = x;
+    while (!d_alloc[x] || d_commands_left[x] != 0) begin
+      mid_cycle();
+    end
+    count = 0;
+    for (int m = 0; m < 8; m++) begin
+      foreach (reads[i]) begin
+        if (r_desc[reads[i]] == x && r_member[reads[i]] == m) begin
+          order[count] = reads[i];
+          count++;
+        end
+      end
+    end
+  endtask
+
+  // read-modify-write pipeline cases same_word_gap_three, same_word_gap_one_two and drain_forward
+  task automatic pipeline_cases();
+    int x;
+    int order [8];
+    int gap_first;
+    int gap_second;
+    logic [63:0] plan;
+    script_manual = 1'b1;
+    wait_idle(4000, "pipeline cases, setup");
+
+    // two members, word k of the second 1 to 4 cycles behind word k of the first
+    scripted_descriptor(random_mask(2), normal_plan(), x, order);
+    for (int k = 0; k < 32; k++) begin
+      script.push_back(order[0]);
+      repeat (k % 4) begin
+        script.push_back(-1);
+      end
+      script.push_back(order[1]);
+      repeat (4) begin
+        script.push_back(-1);
+      end
+    end
+    wait_idle(2000, "same-word beats of two members");
+    for (int k = 0; k < 32; k++) begin
+      if (case_cycle[r_member[order[1]]][k] - case_cycle[r_member[order[0]]][k] != 1 + k % 4) begin
+        fail($sformatf("same-word beats of two members: word %0d taken %0d cycles apart, planned %0d", k, case_cycle[r_member[order[1]]][k] - case_cycle[r_member[order[0]]][k], 1 + k % 4));
+      end
+    end
+
+    // three members, the gaps between them 1 to 3 cycles in every combination, so that W, W2 and W3 compete
+    scripted_descriptor(random_mask(3), normal_plan(), x, order);
+    for (int k = 0; k < 32; k++) begin
+      gap_first = 1 + k % 3;
+      gap_second = 1 + (k / 3) % 3;
+      script.push_back(order[0]);
+      repeat (gap_first - 1) begin
+        script.push_back(-1);
+      end
+      script.push_back(order[1]);
+      repeat (gap_second - 1) begin
+        script.push_back(-1);
+      end
+      script.push_back(order[2]);
+      repeat (4) begin
+        script.push_back(-1);
+      end
+    end
+    wait_idle(2000, "same-word beats of three members");
+    for (int k = 0; k < 32; k++) begin
+      if (case_cycle[r_member[order[1]]][k] - case_cycle[r_member[order[0]]][k] != 1 + k % 3 || case_cycle[r_member[order[2]]][k] - case_cycle[r_member[order[1]]][k] != 1 + (k / 3) % 3) begin
+        fail($sformatf("same-word beats of three members: word %0d not taken at the planned distances", k));
+      end
+    end
+
+    // three reads that end with cpl_tlast on beat 0 in consecutive cycles, and the readout of word 0 at once
+    plan = '0;
+    for (int n = 0; n < 4; n++) begin
+      scripted_descriptor(random_mask(3), plan, x, order);
+      script.push_back(order[0]);
+      script.push_back(order[1]);
+      script.push_back(order[2]);
+      wait_idle(1000, "slot completed by three beats to word 0");
+    end
+    case_id = -1;
+    script_manual = 1'b0;
+    check_counters("pipeline cases");
   endtask
 
   task automatic run_forwarding();
@@ -1772,7 +2050,9 @@ module crocus_dre_tb;
       send_random($urandom_range(2, 8), 1'b0, 1'b0);
     end
     wait_idle(8 * 900, "forwarding, random");
+    cpl_idle_pct = 0;
     check_counters("forwarding");
+    pipeline_cases();
   endtask
 
   task automatic run_backtoback();
@@ -1825,6 +2105,23 @@ module crocus_dre_tb;
     cpl_idle_pct = 0;
     cycles(20);
     check_counters("backpressure");
+
+    // pipeline case seven_sectors_stalled: seven sectors complete with recon_tready low throughout
+    stall_left = 1000000;
+    recon_tready = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      send_random(1, 1'b0, 1'b0);
+    end
+    while (host_queue.size() > 0 || reads.size() > 0 || cmd_exp.size() > 0) begin
+      mid_cycle();
+    end
+    cycles(60);
+    if (!s_recon_tvalid || exp_out.size() != 7) begin
+      fail($sformatf("seven sectors stalled: recon_tvalid %b with %0d sectors waiting", s_recon_tvalid, exp_out.size()));
+    end
+    stall_left = 0;
+    wait_idle(2000, "seven sectors stalled");
+    check_counters("seven sectors stalled");
   endtask
 
   task automatic register_map_check();
@@ -1949,6 +2246,159 @@ module crocus_dre_tb;
     return found;
   endfunction
 
+  // beats for free slots between two uses, then beats offered around the allocation of slots 0 and 6
+  task automatic free_slot_beats();
+    logic [63:0] plan;
+    int first;
+    int x;
+    int old_member;
+    plan = '0;
+    for (int m = 0; m < 8; m++) begin
+      plan[8*m +: 8] = 8'd3;
+    end
+    first = next_id;
+    for (int i = 0; i < 16; i++) begin
+      send(make_descriptor($urandom(), random_mask($urandom_range(2, 4)), 4'($urandom()), 8'(8'h40 + i), 12'h000), plan, 1'b1, 1'b0);
+    end
+    wait_held(16, 4000, "beats for free slots, first use");
+    hold_all_released();
+    wait_idle(4000, "beats for free slots, first use");
+    for (int i = 0; i < 16; i++) begin
+      x = (first + i) % RING;
+      for (int m = 0; m < 8; m++) begin
+        if (d_mask[x][m]) begin
+          old_member = m;
+        end
+      end
+      inject(i % 3, d_slot[x], old_member, i[0], 1'b1);
+    end
+    wait_injected();
+    early_outcomes[0] = 0;
+    early_outcomes[1] = 0;
+    for (int gap = 0; gap < 6; gap++) begin
+      early_beat(0, gap);
+      early_beat(6, gap);
+    end
+    $display("early beats: %0d taken as error a, %0d used", early_outcomes[0], early_outcomes[1]);
+    if (early_outcomes[0] == 0 || early_outcomes[1] == 0) begin
+      fail("early beats: the gaps did not reach both outcomes");
+    end
+    check_counters("beats for free slots");
+  endtask
+
+  int early_outcomes [2];
+
+  // a beat offered before its command, around the allocation of the lowest free slot behind some held slots,
+  // is taken as error a while the slot is free and used as data once the slot's first command is offered
+  task automatic early_beat(input int held, input int gap);
+    bit used;
+    logic [63:0] plan;
+    logic [31:0] count;
+    logic [7:0] c;
+    int first;
+    int x;
+    int member;
+    int r;
+    plan = '0;
+    for (int m = 0; m < 8; m++) begin
+      plan[8*m +: 8] = 8'd3;
+    end
+    first = next_id;
+    for (int i = 0; i < held; i++) begin
+      send(make_descriptor($urandom(), random_mask(2), 4'($urandom()), 8'(8'h60 + i), 12'h000), plan, 1'b1, 1'b0);
+    end
+    if (held > 0) begin
+      wait_held(held, 3000, "early beat, held slots");
+    end
+    member = $urandom_range(0, 7);
+    x = next_id % RING;
+    defer_next = 1'b1;
+    send(make_descriptor($urandom(), random_mask(3) | (8'h01 << member), 4'($urandom()), 8'(8'h70 + gap), 12'h000), normal_plan(), 1'b1, 1'b0);
+    inject(gap, held, member, 1'b0, 1'b0);
+    wait_injected();
+    while (!d_alloc[x] || d_commands_left[x] != 0) begin
+      @(negedge clk_core_out);
+    end
+    cycles(8);
+    reg_read(ADDR_CPL_ERROR_COUNT, count);
+    if (d_slot[x] != 4'(held)) begin
+      fail($sformatf("early beat: the descriptor got slot %0d, the lowest free slot is %0d", d_slot[x], held));
+    end
+    used = (count == exp_cpl_errors);
+    if (count == exp_cpl_errors + 1) begin
+      exp_cpl_errors++;
+      exp_irq = exp_irq | IRQ_CPL_ERROR;
+      if (inject_accept_cycle > d_first_cmd_cycle[x]) begin
+        fail($sformatf("early beat: dropped although its T stage was %0d cycles after the first command of its slot", inject_accept_cycle - d_first_cmd_cycle[x]));
+      end
+    end else if (count == exp_cpl_errors) begin
+      if (inject_accept_cycle <= d_accept_cycle[x]) begin
+        fail("early beat: used before its descriptor was checked");
+      end
+      r = -1;
+      foreach (reads[i]) begin
+        if (r_desc[reads[i]] == x && r_member[reads[i]] == member) begin
+          r = reads[i];
+        end
+      end
+      c = d_c[x][member];
+      if (d_p[x][member]) begin
+        d_pq_p[x][0] = d_pq_p[x][0] ^ inject_accept_data;
+      end
+      d_pq_q[x][0] = d_pq_q[x][0] ^ gf_mul_word(c, inject_accept_data);
+      d_beats_left[x]--;
+      if (r >= 0) begin
+        r_beat[r]++;
+      end
+    end else begin
+      fail($sformatf("early beat: CPL_ERROR_COUNT reads %0d, expected %0d or %0d", count, exp_cpl_errors, exp_cpl_errors + 1));
+    end
+    early_outcomes[used]++;
+    d_defer[x] = 1'b0;
+    for (int i = 0; i < held; i++) begin
+      d_release[(first + i) % RING] = 1'b1;
+    end
+    // the slot must not be read out before its last beat
+    while (exp_out.size() > 1) begin
+      @(negedge clk_core_out);
+    end
+    wait_held(1, 3000, "early beat, its own slot");
+    cycles(40);
+    d_release[x] = 1'b1;
+    wait_idle(3000, "early beat");
+  endtask
+
+  // desc_ready with CTRL.ENABLE clear: four descriptors held, counting one in error until it is dropped
+  task automatic queue_depth();
+    int start;
+    logic [63:0] bad;
+    wait_idle(2000, "descriptor queue, setup");
+    reg_write(ADDR_CTRL, 32'h0);
+    cycles(12);
+    start = desc_accepted;
+    send_random(3, 1'b0, 1'b0);
+    send_random(2, 1'b0, 1'b0);
+    send_random(4, 1'b0, 1'b0);
+    bad = make_descriptor($urandom(), 8'h00, 4'd0, 8'hF0, 12'h000);
+    send(bad, normal_plan(), 1'b0, 1'b0);
+    send_random(5, 1'b0, 1'b0);
+    send_random(2, 1'b0, 1'b0);
+    cycles(30);
+    if (desc_accepted - start != 5 || desc_held != 4 || s_desc_ready) begin
+      fail($sformatf("descriptor queue: %0d taken and %0d held with ENABLE clear, desc_ready %b; expected 5, 4 and 0", desc_accepted - start, desc_held, s_desc_ready));
+    end
+    // pops with a new descriptor taken in the same cycle
+    for (int i = 0; i < 6; i++) begin
+      send_random($urandom_range(1, 3), 1'b0, 1'b0);
+    end
+    start_engine();
+    wait_idle(6000, "descriptor queue");
+    if (desc_exact_cycles == 0) begin
+      fail("descriptor queue: desc_ready was never checked exactly");
+    end
+    check_counters("descriptor queue");
+  endtask
+
   task automatic run_errors();
     int id;
     int slot;
@@ -1957,6 +2407,7 @@ module crocus_dre_tb;
     logic [63:0] plan;
     register_map_check();
     random_coefficients();
+    queue_depth();
     start_engine();
 
     // each reserved bit and an empty survivor mask, between good descriptors
@@ -2027,6 +2478,8 @@ module crocus_dre_tb;
     send_random(6, 1'b0, 1'b0);
     wait_idle(6000, "early and missing last beats");
     check_counters("early and missing last beats");
+
+    free_slot_beats();
 
     // interrupt causes and their clearing
     reg_write(ADDR_IRQ_ENABLE, 32'h2);
@@ -2114,6 +2567,166 @@ module crocus_dre_tb;
     check_counters("mixed events");
   endtask
 
+  // rst_cfg_n around the allocation of one descriptor, the allocation cycle taken from the first command
+  task automatic cfg_reset_around_allocation(input bit with_reset, input int offset, input int latency, output longint command_delay, output bit allocated_first);
+    logic [63:0] descriptor;
+    longint reference;
+    longint reset_cycle;
+    realtime reset_start;
+    bit pushed;
+    bit asserted;
+    int id;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    random_table();
+    write_coef(5, 8'($urandom_range(2, 255)), 8'($urandom_range(1, 255)));
+    start_engine();
+    wait_idle(400, "rst_cfg_n around an allocation, setup");
+    @(posedge clk_core_out);
+    reference = cycle + 16;
+    reset_cycle = reference + latency - 1 + offset;
+    descriptor = make_descriptor($urandom(), random_mask(3), 4'd5, 8'($urandom()), 12'h000);
+    id = next_id % RING;
+    pushed = 1'b0;
+    asserted = !with_reset;
+    while (!pushed || !asserted) begin
+      @(posedge clk_core_out);
+      if (!pushed && cycle + 1 >= reference) begin
+        send(descriptor, normal_plan(), 1'b0, 1'b0);
+        pushed = 1'b1;
+      end
+      if (!asserted && cycle + 1 >= reset_cycle) begin
+        #($urandom_range(200, 8200) / 1000.0);
+        reset_start = $realtime;
+        assert_cfg_reset();
+        asserted = 1'b1;
+      end
+    end
+    if (!with_reset) begin
+      wait_idle(1000, "rst_cfg_n around an allocation, no reset");
+      command_delay = d_first_cmd_cycle[id] - reference;
+      allocated_first = 1'b1;
+      return;
+    end
+    #(200.0 - ($realtime - reset_start));
+    rst_cfg_n = 1'b1;
+    axi_read(ADDR_CTRL, data, resp, aborted);
+    if (data != 32'h0 || resp != OKAY) begin
+      fail($sformatf("CTRL reads %h response %0d in the first access after rst_cfg_n", data, resp));
+    end
+    cycles(20);
+    allocated_first = d_alloc[id];
+    command_delay = d_first_cmd_cycle[id] - reset_cycle;
+    if (!d_alloc[id]) begin
+      // queued, so allocated with what firmware loads next
+      random_table();
+      write_coef(5, 8'($urandom_range(2, 255)), 8'($urandom_range(1, 255)));
+      if (d_alloc[id]) begin
+        fail("a descriptor queued during rst_cfg_n was allocated before CTRL.ENABLE was set again");
+      end
+      start_engine();
+    end
+    wait_idle(1000, $sformatf("rst_cfg_n %0d cycles from an allocation", offset));
+  endtask
+
+  // rst_cfg_n in every cycle from seven before to six after the allocation cycle, with a loaded table and set
+  task automatic cfg_reset_allocation_sweep();
+    longint latency;
+    longint delay;
+    bit first;
+    int allocated_first;
+    int allocated_later;
+    int last_blocked;
+    allocated_first = 0;
+    allocated_later = 0;
+    last_blocked = -100;
+    // the first command follows the offered descriptor by a fixed number of cycles on an idle engine
+    cfg_reset_around_allocation(1'b0, 0, 0, latency, first);
+    for (int offset = -7; offset <= 6; offset++) begin
+      cfg_reset_around_allocation(1'b1, offset, int'(latency), delay, first);
+      if (first) begin
+        allocated_first++;
+      end else begin
+        allocated_later++;
+        last_blocked = offset;
+        if (allocated_first > 0) begin
+          fail($sformatf("rst_cfg_n %0d cycles from the allocation cycle stopped an allocation that an earlier reset let through", offset));
+        end
+      end
+    end
+    $display("rst_cfg_n around an allocation: %0d slots allocated before the reset, %0d after ENABLE; a reset up to %0d cycles ahead of the cycle before the first command stops the allocation", allocated_first, allocated_later, -last_blocked);
+    if (allocated_first == 0 || allocated_later == 0) begin
+      fail("rst_cfg_n around an allocation: the window did not reach both outcomes");
+    end
+    check_counters("rst_cfg_n around an allocation");
+  endtask
+
+  // rst_cfg_n while idle: the copy holds the loaded table through the reset, then takes the reset table
+  task automatic cfg_reset_idle_table();
+    realtime reset_start;
+    for (int n = 0; n < 4; n++) begin
+      random_table();
+      random_coefficients();
+      start_engine();
+      wait_idle(400, "rst_cfg_n while idle, setup");
+      random_phase();
+      reset_start = $realtime;
+      assert_cfg_reset();
+      if (n >= 2) begin
+        // a sector that arrives during the reset is queued and waits for ENABLE
+        send_random(4, 1'b0, 1'b0);
+      end
+      #(200.0 - ($realtime - reset_start));
+      rst_cfg_n = 1'b1;
+      cycles(n * 3);
+      if (n % 2 == 1) begin
+        write_member(3, 8'hE7, 1'b0);
+      end
+      start_engine();
+      for (int i = 0; i < 3; i++) begin
+        send_random($urandom_range(3, 8), 1'b0, 1'b0);
+      end
+      wait_idle(3000, "rst_cfg_n while idle");
+    end
+    check_counters("rst_cfg_n while idle");
+  endtask
+
+  // rst_cfg_n at its minimum length in every cycle of one slot's ingest, six resets per slot 32 cycles apart
+  task automatic cfg_reset_ingest_sweep();
+    int id;
+    int serial;
+    longint start;
+    for (int shift = 0; shift < 32; shift++) begin
+      random_table();
+      write_coef(6, 8'($urandom_range(2, 255)), 8'($urandom_range(1, 255)));
+      start_engine();
+      wait_idle(400, "rst_cfg_n during ingest, setup");
+      serial = next_id;
+      send(make_descriptor($urandom(), random_mask(6), 4'd6, 8'(shift), 12'h000), normal_plan(), 1'b0, 1'b0);
+      while (next_id == serial) begin
+        @(posedge clk_core_out);
+      end
+      id = serial % RING;
+      for (int r = 0; r < 6; r++) begin
+        start = cycle;
+        do begin
+          @(posedge clk_core_out);
+        end while (!(d_alloc[id] && 192 - d_beats_left[id] >= shift + 32 * r) && cycle - start < 2000);
+        #($urandom_range(200, 8200) / 1000.0);
+        assert_cfg_reset();
+        #200;
+        rst_cfg_n = 1'b1;
+      end
+      wait_idle(1000, $sformatf("rst_cfg_n during ingest, shift %0d", shift));
+      if (shift % 8 == 7) begin
+        check_counters($sformatf("rst_cfg_n during ingest, shift %0d", shift));
+      end
+    end
+    random_coefficients();
+    start_engine();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2187,6 +2800,10 @@ module crocus_dre_tb;
       check_counters($sformatf("after rst_cfg_n %0d", n));
     end
 
+    cfg_reset_allocation_sweep();
+    cfg_reset_idle_table();
+    cfg_reset_ingest_sweep();
+
     // member table rewritten under a slot in flight
     random_table();
     wait_idle(100, "table rewrite setup");
@@ -2255,6 +2872,156 @@ module crocus_dre_tb;
         default: axi_read(ADDR_COEF + 12'(4 * $urandom_range(0, 15)), data, resp, aborted);
       endcase
     end
+  endtask
+
+  // half a cycle into the cycle that core_step has just sampled
+  task automatic mid_cycle();
+    @(negedge clk_core_out);
+    #0.5;
+  endtask
+
+  task automatic core_reset_pulse();
+    random_phase();
+    assert_core_reset();
+    #(200.0 + $urandom_range(0, 5000) / 1000.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  // a second core reset a number of cycles after the flush of the first one has ended
+  task automatic reset_after_flush(input int offset, output int outstanding);
+    for (int i = 0; i < 8; i++) begin
+      send_random($urandom_range(4, 8), 1'b0, 1'b0);
+    end
+    cycles(200 + $urandom_range(0, 100));
+    core_reset_pulse();
+    // descriptors that wait for the end of the flush
+    for (int i = 0; i < 4; i++) begin
+      send_random($urandom_range(2, 8), 1'b0, 1'b0);
+    end
+    do begin
+      mid_cycle();
+    end while (s_cmd_flush);
+    repeat (offset) begin
+      mid_cycle();
+    end
+    #($urandom_range(0, 3000) / 1000.0);
+    outstanding = reads.size();
+    assert_core_reset();
+    #(200.0 + $urandom_range(0, 5000) / 1000.0);
+    rst_core_n = 1'b1;
+    wait_flush_end($sformatf("core reset %0d cycles after a flush", offset));
+    for (int i = 0; i < 3; i++) begin
+      send_random($urandom_range(2, 8), 1'b0, 1'b0);
+    end
+    wait_idle(12000, $sformatf("core reset %0d cycles after a flush", offset));
+    check_counters($sformatf("core reset %0d cycles after a flush", offset));
+  endtask
+
+  // slot protocol cases flush_done_still_high and reset_without_flush: a core reset in the cycle after the
+  // first command of slot 0, the stale beats of that read during the flush, and slot 0 used again
+  task automatic reset_after_first_command(input bit after_flush);
+    int serial;
+    int x;
+    int commands;
+    wait_idle(8000, "reset after the first command, setup");
+    if (after_flush) begin
+      core_reset_pulse();
+    end
+    serial = next_id;
+    send(make_descriptor($urandom(), 8'b0000_0001 | random_mask(2), 4'($urandom()), 8'hD0 + 8'(after_flush), 12'h000), normal_plan(), 1'b0, 1'b0);
+    while (next_id == serial) begin
+      mid_cycle();
+    end
+    x = serial % RING;
+    commands = d_commands_left[x];
+    while (d_commands_left[x] == commands) begin
+      mid_cycle();
+    end
+    if (d_slot[x] != 4'd0) begin
+      fail($sformatf("reset after the first command: slot %0d, expected slot 0", d_slot[x]));
+    end
+    #($urandom_range(0, 3000) / 1000.0);
+    assert_core_reset();
+    #(200.0 + $urandom_range(0, 5000) / 1000.0);
+    rst_core_n = 1'b1;
+    wait_flush_end("reset after the first command");
+    send(make_descriptor($urandom(), 8'b0000_0001 | random_mask(2), 4'($urandom()), 8'hD2, 12'h000), normal_plan(), 1'b0, 1'b0);
+    wait_idle(4000, "reset after the first command");
+    check_counters("reset after the first command");
+  endtask
+
+  // slot protocol case slot_reuse_after_reset: member 0 of slot 0 read in full, core reset, then slot 0 again
+  // with member 0 ending on beat 0, so word 0 holds the new beat alone and the other words are zero
+  task automatic slot_reuse_after_reset();
+    int serial;
+    int x;
+    int waited;
+    logic [63:0] plan;
+    bit pending;
+    wait_idle(8000, "slot reuse after a reset, setup");
+    serial = next_id;
+    send(make_descriptor($urandom(), 8'b0000_0011, 4'($urandom()), 8'hD4, 12'h000), normal_plan(), 1'b0, 1'b0);
+    while (next_id == serial) begin
+      mid_cycle();
+    end
+    x = serial % RING;
+    while (d_commands_left[x] == 2) begin
+      mid_cycle();
+    end
+    // member 1's command is held back
+    cmd_block = 1'b1;
+    cmd_ready = 1'b0;
+    waited = 0;
+    do begin
+      mid_cycle();
+      waited++;
+      pending = 1'b0;
+      foreach (reads[i]) begin
+        if (r_desc[reads[i]] == x) begin
+          pending = 1'b1;
+        end
+      end
+    end while (pending && waited < 400);
+    if (d_beats_left[x] != 32 || d_commands_left[x] != 1) begin
+      fail($sformatf("slot reuse after a reset: %0d beats and %0d commands left, expected 32 and 1", d_beats_left[x], d_commands_left[x]));
+    end
+    cycles(10);
+    random_phase();
+    assert_core_reset();
+    #(200.0 + $urandom_range(0, 5000) / 1000.0);
+    rst_core_n = 1'b1;
+    cmd_block = 1'b0;
+    wait_flush_end("slot reuse after a reset");
+    plan = normal_plan();
+    plan[7:0] = 8'd0;
+    send(make_descriptor($urandom(), 8'b0000_0001, 4'($urandom()), 8'hD5, 12'h000), plan, 1'b0, 1'b0);
+    wait_idle(4000, "slot reuse after a reset");
+    check_counters("slot reuse after a reset");
+  endtask
+
+  // the flush handshake at its edges, with the drive-port switch lowering cpl_flush_done as late as it may
+  task automatic flush_edges();
+    int outstanding;
+    int with_reads;
+    with_reads = 0;
+    flush_lower_late = 1'b1;
+    random_table();
+    random_coefficients();
+    start_engine();
+    for (int offset = 0; offset <= 6; offset++) begin
+      reset_after_flush(offset, outstanding);
+      $display("core reset %0d cycles after a flush: %0d reads outstanding, %0d stale beats taken in all", offset, outstanding, stale_accepted);
+      if (outstanding > 0) begin
+        with_reads++;
+      end
+    end
+    if (with_reads == 0) begin
+      fail("core reset after a flush: no reset found reads outstanding");
+    end
+    reset_after_first_command(1'b1);
+    reset_after_first_command(1'b0);
+    slot_reuse_after_reset();
+    flush_lower_late = 1'b0;
   endtask
 
   task automatic run_resets_together();
@@ -2340,6 +3107,7 @@ module crocus_dre_tb;
       wait_idle(3000, "resets together, after");
       check_counters($sformatf("resets together %0d", n));
     end
+    flush_edges();
     $display("FIGURE switch_after_reset_max_ns %0.3f", switch_reset_max);
   endtask
 
@@ -2399,8 +3167,31 @@ module crocus_dre_tb;
       hold_req = 1'b0;
       #($urandom_range(400, 700));
     end
+    // core resets with hold_req high, released at random phases, each back on clk_hold 140 to 180 ns later
+    for (int n = 0; n < 4; n++) begin
+      hold_req = 1'b1;
+      #($urandom_range(400, 800));
+      random_phase();
+      assert_core_reset();
+      #(200.0 + $urandom_range(0, 20000) / 1000.0);
+      rst_core_n = 1'b1;
+      #400;
+      if (!s_hold_ack) begin
+        fail("hold_ack low 400 ns after a core reset with hold_req high");
+      end
+      wait_flush_end("switch, core reset");
+      start_engine();
+      hold_req = 1'b0;
+      #($urandom_range(400, 800));
+    end
+    if (reset_returns + unclear_changes < 4) begin
+      fail($sformatf("switch: %0d of 4 returns to clk_hold after a core reset were measured", reset_returns));
+    end
     feeder_on = 1'b0;
     wait_idle(20000, "switch");
+    $display("FIGURE switch_gap_to_hold_min_ns %0.3f", gap_hold_min);
+    $display("FIGURE switch_gap_to_full_min_ns %0.3f", gap_full_min);
+    $display("FIGURE switch_after_reset_min_ns %0.3f", switch_reset_min);
     $display("FIGURE switch_max_ns %0.3f", switch_max);
     $display("FIGURE clk_core_min_high_ns %0.3f", min_high);
     $display("FIGURE clk_core_min_low_ns %0.3f", min_low);
@@ -2502,7 +3293,7 @@ module crocus_dre_tb;
     case (test_name)
       "switch": limit = 200000;
       "resets_together": limit = 200000;
-      "resets": limit = 200000;
+      "resets": limit = 400000;
       default: limit = 150000;
     endcase
     fork
