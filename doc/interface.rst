@@ -746,9 +746,9 @@ returned or dropped, and holds it high until cmd_flush falls. cmd_flush falls in
 at which the core is out of reset and samples cpl_flush_done high. The switch must then lower cpl_flush_done at the
 first rising edge at which it samples cmd_flush low, so that cpl_flush_done is low from the second cycle in which
 cmd_flush is low, and it must not raise it again before cmd_flush rises again. cmd_valid rises at the earliest in that
-second cycle, so a later core reset never finds cpl_flush_done still high from this flush once a command has been
-sent. A switch that lowers cpl_flush_done later lets such a reset end its flush at once, and beats of the commands sent
-in between reach new slots. cpl_flush_done is ignored while cmd_flush is 0.
+second cycle. The block also allocates no slot, and so sends no command, in any cycle that follows a cycle in which
+it sampled cpl_flush_done high. A later core reset therefore never finds cpl_flush_done still high from this flush
+once a command has been sent, even from a switch that lowers it late; such a switch only delays the first command.
 
 If cpl_flush_done is already high when the core leaves reset, the flush ends in the second cycle after the release.
 A new rst_core_n during a flush restarts it.
@@ -854,7 +854,7 @@ Concurrent requests
    * - Completion beats after a core reset
      - Taken and discarded until the flush ends.
    * - cpl_flush_done high while cmd_flush is 0
-     - Ignored.
+     - No slot is allocated until it has been sampled low.
 
 
 Fabric bus

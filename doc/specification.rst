@@ -1046,8 +1046,8 @@ table and the completion errors, and has one word per slot.
 The models led to these rules of the design:
 
 * A core reset that finds cpl_flush_done still high from the previous flush ends the new flush at once. A command
-  sent between the two flushes would then let stale beats into new slots. The block does not hold commands back
-  while cpl_flush_done is high, as the slot protocol model does. Instead the drive-port switch must lower
+  sent between the two flushes would then let stale beats into new slots. The block therefore allocates no slot
+  while the registered cpl_flush_done is high, as the slot protocol model does, and the drive-port switch lowers
   cpl_flush_done at the first edge at which it samples cmd_flush low, as given in the interface specification,
   section Flush.
 * A beat that a slot still expects cannot be told from data, even when its command has not been sent yet or its read
