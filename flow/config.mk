@@ -1,0 +1,67 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = crocus_dre
+export PLATFORM = ihp-sg13g2
+
+# sram views
+sram = RM_IHPSG13_2P_512x32_c2_bm_bist
+sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(sram_dir)/lef/$(sram).lef
+export ADDITIONAL_GDS = $(sram_dir)/gds/$(sram).gds
+export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
+
+# Setup closes at the slow corner and hold at both, so the flow repairs with
+# both loaded, and synthesis maps against the slow views.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(FLOW_DIR)/sdc/full.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
+# The flow reads the full-rate constraints with test_mode and scan_en left
+# free, so that repair also sees the scan shift paths.
+export SDC_SCAN_FREE = 1
+
+# floorplan
+# Sized from the first synthesis, 0.554 mm2 of cells once the ABC buffers are
+# removed and the ties split, and 1.205 mm2 of macros, for 52% utilization in
+# a 3:2 outline. The core's origin and size are whole sites and rows.
+export DIE_AREA = 0 0 2279.04 1519.36
+export CORE_AREA = 10.08 11.34 2268.96 1508.22
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_touch.tcl
+
+# macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# The scan twins replace the registers just before the grid, whose global
+# connection then joins their supplies. The floorplan's own database keeps
+# the synthesized netlist.
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+
+# test_mode selects the clocks ahead of the port budgets' reference pins,
+# where the metrics' report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1

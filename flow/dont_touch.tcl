@@ -1,0 +1,45 @@
+# clock switch
+# The cells from the clock ports to the switch output, with the enable
+# registers, stay as written, so that both phases of clk_full keep matched
+# delays. They are found by walking back from the output NAND.
+set registers [dict create]
+foreach register [all_registers -cells] {
+  dict set registers [get_full_name $register] 1
+}
+
+set kept {}
+set pending [get_cells u_switch.out_nand]
+while {[llength $pending]} {
+  set pending [lassign $pending cell]
+  if {[lsearch -exact $kept $cell] >= 0} {
+    continue
+  }
+  lappend kept $cell
+  if {[dict exists $registers [get_full_name $cell]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend pending [get_cells -of_objects $driver]
+    }
+  }
+}
+foreach cell $kept {
+  set_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# test muxes, clk_cfg gate and forwarded clock buffer
+set_dont_touch [get_cells {u_core_mux.mux u_fab_mux.mux u_cfg_gate.gate u_core_out.buffer}]
+
+# test_mode reaches only kept cells, in front of which repair cannot buffer,
+# so it gets its port buffer here and the net behind it is left alone.
+set buffer [insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer]
+set_dont_touch $buffer
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+
+# synchronizers
+# The first stage of each synchronizer drives its second stage alone.
+foreach first [get_cells *.stage1*] {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $first -filter "direction == output"]]
+}

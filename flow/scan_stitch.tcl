@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set band 20.0
+set core_chains 7
+set fabric_chain 7
+
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# the instance at the root of a net, through buffers and inverters
+proc root_of {net} {
+  set inst [driver_of $net]
+  while {$inst ne "" && [is_repeater $inst]} {
+    set inst [driver_of [[input_of $inst] getNet]]
+  }
+  return $inst
+}
+
+proc centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A chain starts and ends at the south edge, where the scan ports are. It
+# climbs the west half of its registers in bands and comes back down the
+# east half.
+proc chain_order {registers} {
+  upvar band band
+  set placed {}
+  foreach inst $registers {
+    lappend placed [list $inst {*}[centre $inst]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set order {}
+  foreach side {west east} part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+    set keyed {}
+    foreach entry $part {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      if {$side eq "east"} {
+        set row [expr {-$row}]
+      }
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row $along]
+    }
+    foreach entry [lsort -real -index 2 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# scan registers by tree
+set fabric {}
+set core {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set root [root_of [[$inst findITerm CLK] getNet]]
+  if {$root ne "" && [$root getName] eq "u_fab_mux.mux"} {
+    lappend fabric $inst
+  } else {
+    lappend core $inst
+  }
+}
+
+# Chain 7 holds the fabric stages, which have their own tree. Chains 0 to 6
+# share the core and clk_cfg registers evenly, in strips from west to east.
+set chains [dict create $fabric_chain [chain_order $fabric]]
+set by_x {}
+foreach inst $core {
+  lappend by_x [list $inst [lindex [centre $inst] 0]]
+}
+set by_x [lsort -real -index 1 $by_x]
+set count [llength $by_x]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  set strip {}
+  foreach entry [lrange $by_x $first $last] {
+    lappend strip [lindex $entry 0]
+  }
+  dict set chains $chain [chain_order $strip]
+}
+
+# stitching
+set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
+dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
+  # the net that scan_in drives, past any port buffer
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      set net [[output_of [$iterm getInst]] getNet]
+    }
+  }
+
+  foreach inst $registers {
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      [$inst findITerm Q] connect $net
+    }
+  }
+
+  # scan_out was tied low, possibly through a port buffer
+  set sink [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$sink getNet]
+  set driver [driver_of $tie_net]
+  while {$driver ne "" && [is_repeater $driver]} {
+    set sink [input_of $driver]
+    set tie_net [$sink getNet]
+    set driver [driver_of $tie_net]
+  }
+  $sink disconnect
+  $sink connect $net
+  if {$driver ne "" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie_net
+  }
+
+  puts "Scan: chain $chain has [llength $registers] registers"
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $registers]"
+  foreach inst $registers {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report

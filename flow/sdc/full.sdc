@@ -1,0 +1,2 @@
+set mode full
+source flow/sdc/common.tcl

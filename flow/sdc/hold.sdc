@@ -1,0 +1,2 @@
+set mode hold
+source flow/sdc/common.tcl

@@ -1,0 +1,2 @@
+set mode shift
+source flow/sdc/common.tcl
