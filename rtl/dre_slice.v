@@ -89,10 +89,10 @@ module dre_slice #(
     end else begin
       a_write <= r_write;
       a_addr <= r_addr;
-      a_use_old <= ~r_first & (r_fwd == 2'd0);
-      a_use_w <= ~r_first & (r_fwd == 2'd1);
-      a_use_w2 <= ~r_first & (r_fwd == 2'd2);
-      a_use_w3 <= ~r_first & (r_fwd == 2'd3);
+      a_use_old <= r_valid & ~r_first & (r_fwd == 2'd0);
+      a_use_w <= r_valid & ~r_first & (r_fwd == 2'd1);
+      a_use_w2 <= r_valid & ~r_first & (r_fwd == 2'd2);
+      a_use_w3 <= r_valid & ~r_first & (r_fwd == 2'd3);
       a_add_p <= r_data & {32{r_write & r_p}};
       a_add_q <= r_scaled & {32{r_write}};
     end
