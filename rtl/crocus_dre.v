@@ -279,18 +279,23 @@ module crocus_dre #(
   wire         ro_issue;
   wire [3:0]   ro_slot;
   wire [4:0]   ro_word;
+  wire [7:0]   ro_a;
+  wire [7:0]   ro_b;
+  wire         ro_half;
   wire [15:0]  slot_complete;
-  wire [15:0]  slot_complete_next;
+  wire [15:0]  slot_completing;
   wire [15:0]  slot_error;
   wire         cpl_error;
   wire         op_valid;
   wire         op_write;
   wire [8:0]   op_addr;
-  wire         op_first;
-  wire [1:0]   op_fwd;
   wire [7:0]   op_c;
   wire         op_p;
   wire [127:0] op_data;
+  wire         op_use_old;
+  wire         op_use_w;
+  wire         op_use_w2;
+  wire         op_use_w3;
 
   dre_cpl_in u_cpl_in (
     .clk                (clk_core),
@@ -313,23 +318,22 @@ module crocus_dre #(
     .ro_slot            (ro_slot),
     .ro_word            (ro_word),
     .slot_complete      (slot_complete),
-    .slot_complete_next (slot_complete_next),
+    .slot_completing    (slot_completing),
     .slot_error         (slot_error),
     .cpl_error          (cpl_error),
     .op_valid           (op_valid),
     .op_write           (op_write),
     .op_addr            (op_addr),
-    .op_first           (op_first),
-    .op_fwd             (op_fwd),
     .op_c               (op_c),
     .op_p               (op_p),
-    .op_data            (op_data)
+    .op_data            (op_data),
+    .op_use_old         (op_use_old),
+    .op_use_w           (op_use_w),
+    .op_use_w2          (op_use_w2),
+    .op_use_w3          (op_use_w3)
   );
 
   // bank slices, bytes 4k to 4k+3 each
-  wire [7:0]   rc_a;
-  wire [7:0]   rc_b;
-  wire         rc_half;
   wire [127:0] recon_data;
 
   dre_slice #(
@@ -341,14 +345,16 @@ module crocus_dre #(
     .op_valid   (op_valid),
     .op_write   (op_write),
     .op_addr    (op_addr),
-    .op_first   (op_first),
-    .op_fwd     (op_fwd),
     .op_c       (op_c),
     .op_p       (op_p),
     .op_data    (op_data),
-    .rc_a       (rc_a),
-    .rc_b       (rc_b),
-    .rc_half    (rc_half),
+    .op_a       (ro_a),
+    .op_b       (ro_b),
+    .op_half    (ro_half),
+    .op_use_old (op_use_old),
+    .op_use_w   (op_use_w),
+    .op_use_w2  (op_use_w2),
+    .op_use_w3  (op_use_w3),
     .recon_data (recon_data[31:0])
   );
 
@@ -361,14 +367,16 @@ module crocus_dre #(
     .op_valid   (op_valid),
     .op_write   (op_write),
     .op_addr    (op_addr),
-    .op_first   (op_first),
-    .op_fwd     (op_fwd),
     .op_c       (op_c),
     .op_p       (op_p),
     .op_data    (op_data),
-    .rc_a       (rc_a),
-    .rc_b       (rc_b),
-    .rc_half    (rc_half),
+    .op_a       (ro_a),
+    .op_b       (ro_b),
+    .op_half    (ro_half),
+    .op_use_old (op_use_old),
+    .op_use_w   (op_use_w),
+    .op_use_w2  (op_use_w2),
+    .op_use_w3  (op_use_w3),
     .recon_data (recon_data[63:32])
   );
 
@@ -381,14 +389,16 @@ module crocus_dre #(
     .op_valid   (op_valid),
     .op_write   (op_write),
     .op_addr    (op_addr),
-    .op_first   (op_first),
-    .op_fwd     (op_fwd),
     .op_c       (op_c),
     .op_p       (op_p),
     .op_data    (op_data),
-    .rc_a       (rc_a),
-    .rc_b       (rc_b),
-    .rc_half    (rc_half),
+    .op_a       (ro_a),
+    .op_b       (ro_b),
+    .op_half    (ro_half),
+    .op_use_old (op_use_old),
+    .op_use_w   (op_use_w),
+    .op_use_w2  (op_use_w2),
+    .op_use_w3  (op_use_w3),
     .recon_data (recon_data[95:64])
   );
 
@@ -401,14 +411,16 @@ module crocus_dre #(
     .op_valid   (op_valid),
     .op_write   (op_write),
     .op_addr    (op_addr),
-    .op_first   (op_first),
-    .op_fwd     (op_fwd),
     .op_c       (op_c),
     .op_p       (op_p),
     .op_data    (op_data),
-    .rc_a       (rc_a),
-    .rc_b       (rc_b),
-    .rc_half    (rc_half),
+    .op_a       (ro_a),
+    .op_b       (ro_b),
+    .op_half    (ro_half),
+    .op_use_old (op_use_old),
+    .op_use_w   (op_use_w),
+    .op_use_w2  (op_use_w2),
+    .op_use_w3  (op_use_w3),
     .recon_data (recon_data[127:96])
   );
 
@@ -432,15 +444,15 @@ module crocus_dre #(
     .head_tag           (head_tag),
     .head_pop           (head_pop),
     .slot_complete      (slot_complete),
-    .slot_complete_next (slot_complete_next),
+    .slot_completing    (slot_completing),
     .slot_error         (slot_error),
     .recon_pop          (recon_pop),
     .ro_issue           (ro_issue),
     .ro_slot            (ro_slot),
     .ro_word            (ro_word),
-    .rc_a               (rc_a),
-    .rc_b               (rc_b),
-    .rc_half            (rc_half),
+    .ro_a               (ro_a),
+    .ro_b               (ro_b),
+    .ro_half            (ro_half),
     .ob_valid           (ob_valid),
     .ob_tag             (ob_tag),
     .ob_last            (ob_last),

@@ -23,18 +23,21 @@ module dre_cpl_in (
   input [4:0] ro_word,
 
   output [15:0] slot_complete,
-  output [15:0] slot_complete_next,
+  output [15:0] slot_completing,
   output [15:0] slot_error,
   output reg cpl_error,
 
   output op_valid,
   output op_write,
   output [8:0] op_addr,
-  output op_first,
-  output [1:0] op_fwd,
   output [7:0] op_c,
   output op_p,
-  output [127:0] op_data
+  output [127:0] op_data,
+
+  output reg op_use_old,
+  output reg op_use_w,
+  output reg op_use_w2,
+  output reg op_use_w3
 );
 
   function exactly_one;
@@ -128,23 +131,23 @@ module dre_cpl_in (
   wire [639:0] beat_count_all;
   wire [511:0] word_arrived_all;
   wire [15:0] accept_by_slot;
+  wire [15:0] bad_by_slot;
 
   wire [7:0] member_onehot = 8'd1 << head_member;
 
-  // beat index and its successor
+  // beat index, the only full lookup left in T
   wire [6:0] head_index = {head_slot, head_member};
   wire [4:0] t_beat = beat_count_all[5 * head_index +: 5];
-  wire [4:0] t_beat_next = t_beat + 5'd1;
-  wire t_at_end = &t_beat;
-  wire [31:0] t_word_onehot = 32'd1 << t_beat;
-
-  // tlast early, or missing on beat 31
-  wire t_short = head_last & ~t_at_end;
-  wire t_untagged = t_at_end & ~head_last;
 
   // a beat is used when its slot accepts it
   wire t_accept = |accept_by_slot;
   wire t_used = head_fire & t_accept;
+
+  // the op now in R, whose arrival bit is read and set there
+  reg r_valid;
+  reg r_write;
+  reg [8:0] r_addr;
+  wire [31:0] r_word_onehot = 32'd1 << r_addr[4:0];
 
   genvar s;
   genvar m;
@@ -154,7 +157,7 @@ module dre_cpl_in (
       reg [7:0] mask;
       reg [7:0] done;
       reg [31:0] arrived;
-      reg one_left;
+      reg [7:0] last_member;
       reg complete;
       reg error;
       wire [7:0] count_is_last;
@@ -162,19 +165,37 @@ module dre_cpl_in (
       wire here = (head_slot == s);
       wire alloc_here = alloc_valid & (alloc_slot == s);
       wire free_here = free_valid & (free_slot == s);
+      wire arrive_here = r_write & (r_addr[8:5] == s);
 
       // slot allocated, member in the survivor mask and not done yet
       wire accept_here = here & allocated & mask[head_member] & ~done[head_member];
       wire used_here = head_fire & accept_here;
-      wire member_end = head_last | count_is_last[head_member];
+      wire at_end = count_is_last[head_member];
+      wire member_end = head_last | at_end;
       wire end_here = used_here & member_end;
 
+      // last_member marks the one member still outstanding, so completion needs no count of the rest
+      wire [7:0] ends_slot = last_member & member_onehot & (count_is_last | {8{head_last}});
+      wire completes_now = head_fire & here & (|ends_slot);
+
       wire [7:0] done_after = done | (end_here ? member_onehot : 8'd0);
-      wire completes_now = end_here & one_left;
+
+      // whether one member is left once member m ends, ready before the beat is known
+      wire [7:0] pending = mask & ~done;
+      wire [7:0] one_after_end;
+
+      for (m = 0; m < 8; m = m + 1) begin : after_end
+        assign one_after_end[m] = exactly_one(pending & ~(8'd1 << m));
+      end
+
+      wire [7:0] last_after_end = (|(one_after_end & member_onehot)) ? (pending & ~member_onehot) : 8'd0;
+
+      // tlast early or missing on beat 31, or a beat the slot does not take
+      assign bad_by_slot[s] = here & (~(allocated & mask[head_member] & ~done[head_member]) | (head_last ^ at_end));
 
       assign accept_by_slot[s] = accept_here;
       assign word_arrived_all[32 * s +: 32] = arrived;
-      assign slot_complete_next[s] = ~alloc_here & ~free_here & (complete | completes_now);
+      assign slot_completing[s] = head_valid & here & (|ends_slot);
       assign slot_complete[s] = complete;
       assign slot_error[s] = error;
 
@@ -184,7 +205,7 @@ module dre_cpl_in (
           mask <= 8'd0;
           done <= 8'd0;
           arrived <= 32'd0;
-          one_left <= 1'b0;
+          last_member <= 8'd0;
           complete <= 1'b0;
           error <= 1'b0;
         end else if (alloc_here) begin
@@ -192,22 +213,24 @@ module dre_cpl_in (
           mask <= alloc_mask;
           done <= 8'd0;
           arrived <= 32'd0;
-          one_left <= exactly_one(alloc_mask);
+          last_member <= exactly_one(alloc_mask) ? alloc_mask : 8'd0;
           complete <= 1'b0;
           error <= 1'b0;
         end else begin
           if (free_here) begin
             allocated <= 1'b0;
           end
-          if (used_here) begin
-            arrived <= arrived | t_word_onehot;
+          if (arrive_here) begin
+            arrived <= arrived | r_word_onehot;
           end
-          if (used_here & t_short) begin
+          if (used_here & head_last & ~at_end) begin
             error <= 1'b1;
           end
           done <= done_after;
-          one_left <= exactly_one(mask & ~done_after);
-          complete <= slot_complete_next[s];
+          if (end_here) begin
+            last_member <= last_after_end;
+          end
+          complete <= ~free_here & (complete | completes_now);
         end
       end
 
@@ -225,7 +248,7 @@ module dre_cpl_in (
           end else if (alloc_here) begin
             count <= 5'd0;
           end else if (hit) begin
-            count <= t_beat_next;
+            count <= count + 5'd1;
           end
         end
       end
@@ -236,64 +259,76 @@ module dre_cpl_in (
     if (!rst_n) begin
       cpl_error <= 1'b0;
     end else begin
-      cpl_error <= head_fire & (~t_accept | t_short | t_untagged);
+      cpl_error <= head_fire & (|bad_by_slot);
     end
   end
 
-  // ingest writes in R, A and X, the forwarding sources
-  reg r_write;
-  reg [8:0] r_addr;
+  // unified op to the slices
+  wire [8:0] ingest_addr = {head_slot, t_beat};
+  wire [8:0] readout_addr = {ro_slot, ro_word};
+
+  assign op_valid = ro_issue | t_used;
+  assign op_write = ~ro_issue;
+  assign op_addr = ro_issue ? readout_addr : ingest_addr;
+  assign op_c = core_member_c[8 * head_member +: 8];
+  assign op_p = core_member_p[head_member];
+  assign op_data = head_data;
+
+  // ingest writes in A, X and W, the forwarding sources
   reg a_write;
   reg [8:0] a_addr;
   reg x_write;
   reg [8:0] x_addr;
-
-  wire [8:0] ingest_addr = {head_slot, t_beat};
-  wire [8:0] readout_addr = {ro_slot, ro_word};
+  reg w_write;
+  reg [8:0] w_addr;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      r_valid <= 1'b0;
       r_write <= 1'b0;
       a_write <= 1'b0;
       x_write <= 1'b0;
+      w_write <= 1'b0;
       r_addr <= 9'd0;
       a_addr <= 9'd0;
       x_addr <= 9'd0;
+      w_addr <= 9'd0;
     end else begin
+      r_valid <= op_valid;
       r_write <= t_used;
       a_write <= r_write;
       x_write <= a_write;
-      r_addr <= ingest_addr;
+      w_write <= x_write;
+      r_addr <= op_addr;
       a_addr <= r_addr;
       x_addr <= a_addr;
+      w_addr <= x_addr;
     end
   end
 
-  // the writes now in R, A and X sit in W, W2 and W3 when this op reaches X, and the nearest wins
-  wire ingest_hit_r = r_write & (r_addr == ingest_addr);
-  wire ingest_hit_a = a_write & (a_addr == ingest_addr);
-  wire ingest_hit_x = x_write & (x_addr == ingest_addr);
-  wire readout_hit_r = r_write & (r_addr == readout_addr);
-  wire readout_hit_a = a_write & (a_addr == readout_addr);
-  wire readout_hit_x = x_write & (x_addr == readout_addr);
-
-  wire [1:0] ingest_fwd = ingest_hit_r ? 2'd1 : (ingest_hit_a ? 2'd2 : (ingest_hit_x ? 2'd3 : 2'd0));
-  wire [1:0] readout_fwd = readout_hit_r ? 2'd1 : (readout_hit_a ? 2'd2 : (readout_hit_x ? 2'd3 : 2'd0));
+  // The selects are decoded in R from registered addresses and reach the slices in A, one stage
+  // ahead of X, which keeps the beat-counter lookup of T off the long wires to the corridors.
+  // The writes now in A, X and W sit in W, W2 and W3 when the op in R reaches X, and the nearest wins.
+  wire hit_a = a_write & (a_addr == r_addr);
+  wire hit_x = x_write & (x_addr == r_addr);
+  wire hit_w = w_write & (w_addr == r_addr);
 
   // first arrival of a word
-  wire [31:0] ingest_row = word_arrived_all[32 * head_slot +: 32];
-  wire [31:0] readout_row = word_arrived_all[32 * ro_slot +: 32];
-  wire ingest_first = ~ingest_row[t_beat];
-  wire readout_first = ~readout_row[ro_word];
+  wire [31:0] r_row = word_arrived_all[32 * r_addr[8:5] +: 32];
+  wire r_seen = r_valid & r_row[r_addr[4:0]];
 
-  // unified op to the slices
-  assign op_valid = ro_issue | t_used;
-  assign op_write = ~ro_issue;
-  assign op_addr = ro_issue ? readout_addr : ingest_addr;
-  assign op_first = ro_issue ? readout_first : ingest_first;
-  assign op_fwd = ro_issue ? readout_fwd : ingest_fwd;
-  assign op_c = core_member_c[8 * head_member +: 8];
-  assign op_p = core_member_p[head_member];
-  assign op_data = head_data;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_use_old <= 1'b0;
+      op_use_w <= 1'b0;
+      op_use_w2 <= 1'b0;
+      op_use_w3 <= 1'b0;
+    end else begin
+      op_use_old <= r_seen & ~hit_a & ~hit_x & ~hit_w;
+      op_use_w <= r_seen & hit_a;
+      op_use_w2 <= r_seen & ~hit_a & hit_x;
+      op_use_w3 <= r_seen & ~hit_a & ~hit_x & hit_w;
+    end
+  end
 
 endmodule

@@ -12,7 +12,7 @@ module dre_readout #(
   output wire        head_pop,
 
   input  wire [15:0] slot_complete,
-  input  wire [15:0] slot_complete_next,
+  input  wire [15:0] slot_completing,
   input  wire [15:0] slot_error,
 
   input  wire        recon_pop,
@@ -20,10 +20,9 @@ module dre_readout #(
   output reg         ro_issue,
   output reg  [3:0]  ro_slot,
   output reg  [4:0]  ro_word,
-
-  output wire [7:0]  rc_a,
-  output wire [7:0]  rc_b,
-  output wire        rc_half,
+  output reg  [7:0]  ro_a,
+  output reg  [7:0]  ro_b,
+  output reg         ro_half,
 
   output wire        ob_valid,
   output wire [7:0]  ob_tag,
@@ -49,11 +48,8 @@ module dre_readout #(
   reg        next_half;
   reg [2:0]  credits;
 
-  reg        ro_half;
   reg        ro_final;
   reg        ro_last;
-  reg [7:0]  ro_a;
-  reg [7:0]  ro_b;
   reg [7:0]  ro_tag;
 
   // head slot selection
@@ -64,7 +60,9 @@ module dre_readout #(
   wire issue;
   wire take_credit;
 
-  assign head_complete = slot_complete[head_slot] | slot_complete_next[head_slot];
+  // The completion front flags the slot whose last beat is in T whether or not T fires, so that
+  // ro_issue gates it here and no path runs from the issue register across the die and back.
+  assign head_complete = slot_complete[head_slot] | (slot_completing[head_slot] & ~ro_issue);
 
   // a credit returned by recon_tready is spent in the same cycle, which lets six credits cover the six-cycle loop
   assign credit_ready = (credits != 3'd0) | recon_pop;
@@ -132,93 +130,66 @@ module dre_readout #(
     end
   end
 
-  // R, A and X copies of the word's context
+  // R, A and X copies of the word's context, a and b travel in the slices
   reg        r_valid;
   reg [3:0]  r_slot;
-  reg        r_half;
   reg        r_final;
   reg        r_last;
   reg        r_err;
-  reg [7:0]  r_a;
-  reg [7:0]  r_b;
   reg [7:0]  r_tag;
 
   reg        a_valid;
   reg [3:0]  a_slot;
-  reg        a_half;
   reg        a_final;
   reg        a_last;
   reg        a_err;
-  reg [7:0]  a_a;
-  reg [7:0]  a_b;
   reg [7:0]  a_tag;
 
   reg        x_valid;
   reg [3:0]  x_slot;
-  reg        x_half;
   reg        x_final;
   reg        x_last;
   reg        x_err;
-  reg [7:0]  x_a;
-  reg [7:0]  x_b;
   reg [7:0]  x_tag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_slot <= 4'd0;
-      r_half <= 1'b0;
       r_final <= 1'b0;
       r_last <= 1'b0;
       r_err <= 1'b0;
-      r_a <= 8'd0;
-      r_b <= 8'd0;
       r_tag <= 8'd0;
       a_valid <= 1'b0;
       a_slot <= 4'd0;
-      a_half <= 1'b0;
       a_final <= 1'b0;
       a_last <= 1'b0;
       a_err <= 1'b0;
-      a_a <= 8'd0;
-      a_b <= 8'd0;
       a_tag <= 8'd0;
       x_valid <= 1'b0;
       x_slot <= 4'd0;
-      x_half <= 1'b0;
       x_final <= 1'b0;
       x_last <= 1'b0;
       x_err <= 1'b0;
-      x_a <= 8'd0;
-      x_b <= 8'd0;
       x_tag <= 8'd0;
     end else begin
       r_valid <= ro_issue;
       r_slot <= ro_slot;
-      r_half <= ro_half;
       r_final <= ro_final;
       r_last <= ro_last;
       r_err <= slot_error[ro_slot];
-      r_a <= ro_a;
-      r_b <= ro_b;
       r_tag <= ro_tag;
       a_valid <= r_valid;
       a_slot <= r_slot;
-      a_half <= r_half;
       a_final <= r_final;
       a_last <= r_last;
       a_err <= r_err;
-      a_a <= r_a;
-      a_b <= r_b;
       a_tag <= r_tag;
       x_valid <= a_valid;
       x_slot <= a_slot;
-      x_half <= a_half;
       x_final <= a_final;
       x_last <= a_last;
       x_err <= a_err;
-      x_a <= a_a;
-      x_b <= a_b;
       x_tag <= a_tag;
     end
   end
@@ -227,11 +198,8 @@ module dre_readout #(
   reg        w_output;
   reg        w_free;
   reg [3:0]  w_slot;
-  reg        w_half;
   reg        w_last;
   reg        w_err;
-  reg [7:0]  w_a;
-  reg [7:0]  w_b;
   reg [7:0]  w_tag;
 
   always @(posedge clk or negedge rst_n) begin
@@ -239,28 +207,18 @@ module dre_readout #(
       w_output <= 1'b0;
       w_free <= 1'b0;
       w_slot <= 4'd0;
-      w_half <= 1'b0;
       w_last <= 1'b0;
       w_err <= 1'b0;
-      w_a <= 8'd0;
-      w_b <= 8'd0;
       w_tag <= 8'd0;
     end else begin
       w_output <= x_valid & x_final;
       w_free <= x_valid & x_last;
       w_slot <= x_slot;
-      w_half <= x_half;
       w_last <= x_last;
       w_err <= x_err;
-      w_a <= x_a;
-      w_b <= x_b;
       w_tag <= x_tag;
     end
   end
-
-  assign rc_a = w_a;
-  assign rc_b = w_b;
-  assign rc_half = w_half;
 
   assign ob_valid = w_output;
   assign ob_tag = w_tag;

@@ -199,6 +199,9 @@ module dre_sequencer (
   reg [4:0] queue_count;
   wire queue_pop = head_pop & head_valid;
   wire [4:0] queue_count_next = queue_count + {4'd0, allocate} - {4'd0, queue_pop};
+
+  // the late pop only selects between two precomputed answers
+  wire head_valid_next = allocate | (queue_pop ? (queue_count != 5'd1) : (queue_count != 5'd0));
   wire [7:0] set_a = reg_coef[16 * dq_set +: 8];
   wire [7:0] set_b = reg_coef[16 * dq_set + 8 +: 8];
   wire [27:0] queue_new = {dq_tag, set_b, set_a, free_index};
@@ -218,7 +221,7 @@ module dre_sequencer (
         queue_write <= queue_write + 4'd1;
       end
       queue_count <= queue_count_next;
-      head_valid <= queue_count_next != 5'd0;
+      head_valid <= head_valid_next;
     end
   end
 

@@ -8,15 +8,19 @@ module dre_slice #(
   input  wire         op_valid,
   input  wire         op_write,
   input  wire [8:0]   op_addr,
-  input  wire         op_first,
-  input  wire [1:0]   op_fwd,
   input  wire [7:0]   op_c,
   input  wire         op_p,
   input  wire [127:0] op_data,
+  input  wire [7:0]   op_a,
+  input  wire [7:0]   op_b,
+  input  wire         op_half,
 
-  input  wire [7:0]   rc_a,
-  input  wire [7:0]   rc_b,
-  input  wire         rc_half,
+  // old-value selects, one stage behind the op
+  input  wire         op_use_old,
+  input  wire         op_use_w,
+  input  wire         op_use_w2,
+  input  wire         op_use_w3,
+
   output wire [31:0]  recon_data
 );
 
@@ -24,31 +28,34 @@ module dre_slice #(
   reg         r_valid;
   reg         r_write;
   reg [8:0]   r_addr;
-  reg         r_first;
-  reg [1:0]   r_fwd;
   reg [7:0]   r_c;
   reg         r_p;
   reg [31:0]  r_data;
+  reg [7:0]   r_a;
+  reg [7:0]   r_b;
+  reg         r_half;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_write <= 1'b0;
       r_addr <= 9'd0;
-      r_first <= 1'b0;
-      r_fwd <= 2'd0;
       r_c <= 8'd0;
       r_p <= 1'b0;
       r_data <= 32'd0;
+      r_a <= 8'd0;
+      r_b <= 8'd0;
+      r_half <= 1'b0;
     end else begin
       r_valid <= op_valid;
       r_write <= op_valid & op_write;
       r_addr <= op_addr;
-      r_first <= op_first;
-      r_fwd <= op_fwd;
       r_c <= op_c;
       r_p <= op_p;
       r_data <= op_data[32*K +: 32];
+      r_a <= op_a;
+      r_b <= op_b;
+      r_half <= op_half;
     end
   end
 
@@ -69,32 +76,29 @@ module dre_slice #(
   // A stage, the SRAM access
   reg         a_write;
   reg [8:0]   a_addr;
-  reg         a_use_old;
-  reg         a_use_w;
-  reg         a_use_w2;
-  reg         a_use_w3;
   reg [31:0]  a_add_p;
   reg [31:0]  a_add_q;
+  reg [7:0]   a_a;
+  reg [7:0]   a_b;
+  reg         a_half;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_write <= 1'b0;
       a_addr <= 9'd0;
-      a_use_old <= 1'b0;
-      a_use_w <= 1'b0;
-      a_use_w2 <= 1'b0;
-      a_use_w3 <= 1'b0;
       a_add_p <= 32'd0;
       a_add_q <= 32'd0;
+      a_a <= 8'd0;
+      a_b <= 8'd0;
+      a_half <= 1'b0;
     end else begin
       a_write <= r_write;
       a_addr <= r_addr;
-      a_use_old <= r_valid & ~r_first & (r_fwd == 2'd0);
-      a_use_w <= r_valid & ~r_first & (r_fwd == 2'd1);
-      a_use_w2 <= r_valid & ~r_first & (r_fwd == 2'd2);
-      a_use_w3 <= r_valid & ~r_first & (r_fwd == 2'd3);
       a_add_p <= r_data & {32{r_write & r_p}};
       a_add_q <= r_scaled & {32{r_write}};
+      a_a <= r_a;
+      a_b <= r_b;
+      a_half <= r_half;
     end
   end
 
@@ -112,6 +116,9 @@ module dre_slice #(
   reg [31:0]  x_add_q;
   reg [31:0]  x_old_p;
   reg [31:0]  x_old_q;
+  reg [7:0]   x_a;
+  reg [7:0]   x_b;
+  reg         x_half;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,17 +132,23 @@ module dre_slice #(
       x_add_q <= 32'd0;
       x_old_p <= 32'd0;
       x_old_q <= 32'd0;
+      x_a <= 8'd0;
+      x_b <= 8'd0;
+      x_half <= 1'b0;
     end else begin
       x_write <= a_write;
       x_addr <= a_addr;
-      x_use_old <= a_use_old;
-      x_use_w <= a_use_w;
-      x_use_w2 <= a_use_w2;
-      x_use_w3 <= a_use_w3;
+      x_use_old <= op_use_old;
+      x_use_w <= op_use_w;
+      x_use_w2 <= op_use_w2;
+      x_use_w3 <= op_use_w3;
       x_add_p <= a_add_p;
       x_add_q <= a_add_q;
       x_old_p <= p_read_data;
       x_old_q <= q_read_data;
+      x_a <= a_a;
+      x_b <= a_b;
+      x_half <= a_half;
     end
   end
 
@@ -148,6 +161,9 @@ module dre_slice #(
   reg [31:0]  w2_q;
   reg [31:0]  w3_p;
   reg [31:0]  w3_q;
+  reg [7:0]   w_a;
+  reg [7:0]   w_b;
+  reg         w_half;
 
   // no select is set on a first arrival, which makes the old value zero
   wire [31:0] x_base_p;
@@ -170,6 +186,9 @@ module dre_slice #(
       w2_q <= 32'd0;
       w3_p <= 32'd0;
       w3_q <= 32'd0;
+      w_a <= 8'd0;
+      w_b <= 8'd0;
+      w_half <= 1'b0;
     end else begin
       w_write <= x_write;
       w_addr <= x_addr;
@@ -179,6 +198,9 @@ module dre_slice #(
       w2_q <= w_q;
       w3_p <= w2_p;
       w3_q <= w2_q;
+      w_a <= x_a;
+      w_b <= x_b;
+      w_half <= x_half;
     end
   end
 
@@ -204,6 +226,7 @@ module dre_slice #(
   );
 
   // reconstruct columns
+  // each slice carries its own a and b beside the data, so the columns read only local registers
   genvar column;
   generate
     if (RECON_COLUMNS == 16) begin : columns16
@@ -212,13 +235,13 @@ module dre_slice #(
         wire [7:0] from_q;
 
         dre_gf_mul multiply_p (
-          .a       (rc_a),
+          .a       (w_a),
           .b       (w_p[8*column +: 8]),
           .product (from_p)
         );
 
         dre_gf_mul multiply_q (
-          .a       (rc_b),
+          .a       (w_b),
           .b       (w_q[8*column +: 8]),
           .product (from_q)
         );
@@ -236,17 +259,17 @@ module dre_slice #(
         wire [7:0] from_p;
         wire [7:0] from_q;
 
-        assign byte_p = rc_half ? w_p[8*column+16 +: 8] : w_p[8*column +: 8];
-        assign byte_q = rc_half ? w_q[8*column+16 +: 8] : w_q[8*column +: 8];
+        assign byte_p = w_half ? w_p[8*column+16 +: 8] : w_p[8*column +: 8];
+        assign byte_q = w_half ? w_q[8*column+16 +: 8] : w_q[8*column +: 8];
 
         dre_gf_mul multiply_p (
-          .a       (rc_a),
+          .a       (w_a),
           .b       (byte_p),
           .product (from_p)
         );
 
         dre_gf_mul multiply_q (
-          .a       (rc_b),
+          .a       (w_b),
           .b       (byte_q),
           .product (from_q)
         );
