@@ -4,7 +4,7 @@ JOBS ?= 8
 config := signoff/crocus_dre.toml
 results := build/flow/results/ihp-sg13g2/crocus_dre/base
 
-.PHONY: ci function place early floorplan model flow signoff clean
+.PHONY: ci function place early floorplan model flow views signoff clean
 
 # continuous integration
 ci: function early floorplan
@@ -27,3 +27,20 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# the whole flow to GDS, each stage redone when its inputs' content changes
+flow:
+	sh scripts/freshness.sh prepare
+	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
+	sh scripts/freshness.sh record
+
+# hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, pin order
+views: flow
+	sh scripts/write_views.sh
+
+# every check of signoff and the project's own checks
+signoff: flow views
+	status=0; \
+	signoff run $(config) --out build/signoff/crocus_dre -j $(JOBS) || status=1; \
+	sh scripts/own_checks.sh || status=1; \
+	exit $$status

@@ -2,7 +2,7 @@
 Crocus-DRE integration notes
 =============================
 
-Crocus-DRE is a hard block of about 2.23 x 1.50 mm with eight SRAM macros, routed on Metal1 to TopMetal1. It sits
+Crocus-DRE is a hard block of 2,279.04 x 1,519.36 um with eight SRAM macros, routed on Metal1 to TopMetal1. It sits
 between the host DMA on its west side and the drive-port switch on its east side, and the fabric write-path bus passes
 through it from north to south. These notes list what the chip must provide and what it gets. Port behaviour is
 specified in the Crocus-DRE interface specification, and the budgets in the Crocus-DRE specification.
@@ -35,7 +35,8 @@ through every switch.
 
 clk_core_out leaves the block after the core clock tree and an output buffer. Its delay from the switch output is
 given in the hand-off timing models for each mode and corner, and the chip closes the neighbours' paths with those
-models. During a switch clk_core_out pauses for up to about 85 ns. In shift mode it carries clk_scan.
+models. The hand-off constraints define clk_core_out as a generated clock on its port, from the core clock (from
+clk_scan in shift). During a switch clk_core_out pauses for up to about 85 ns. In shift mode it carries clk_scan.
 
 The register bus runs on clk_cfg, which is half the core clock and is not brought out. The register bus master runs
 from clk_core_out and uses ``cfg_phase``, which is high in the core cycle that ends on a clk_cfg edge. The master
@@ -101,8 +102,9 @@ raises cpl_flush_done too early lets beats of old reads reach new slots.
 Power
 =====
 
-The block's supply pins are TopMetal1 stripes running north-south over the whole core, for VDD and VSS. The SRAM
-array supply is joined to VDD inside the block. The block uses no TopMetal2.
+The block's supply pins are TopMetal1 stripes running north-south over the whole core height. They are 3.2 um wide
+and come in VDD and VSS pairs, 4.0 um apart, at a pitch of 75.6 um. The SRAM array supply is joined to VDD inside the
+block. The block uses no TopMetal2.
 
 The chip is assumed to run TopMetal2 straps east-west over the block at a pitch of 100 um. The crossings of those
 straps with the TopMetal1 supply pins are the feed points, and the block's static drop is signed off from them. The
@@ -121,12 +123,13 @@ Edge   Layer      Ports
 =====  =========  ===========================================================================================
 west   Metal3     desc_*, axil_*, cfg_irq and cfg_phase in the north part, then recon_tdata[63:0] and
                   recon_tdata[127:64] level with the two datapath corridors, with the other recon_* ports
-east   Metal3     cmd_*, cmd_flush and cpl_flush_done in the north part, then cpl_tdata[63:0] and
-                  cpl_tdata[127:64] level with the two corridors, with the other cpl_* ports
-north  Metal2     fab_in_data[143:0] in a region of about 150 um centred on the spine between the macro columns
+                  between the corridors
+east   Metal3     cmd_* in the north part, then cpl_tdata[63:0] and cpl_tdata[127:64] level with the two
+                  corridors, with the other cpl_* ports and cpl_flush_done between the corridors
+north  Metal2     fab_in_data[143:0] in a region of 150 um centred on the spine between the macro columns
 south  Metal2     fab_out_data[143:0] in the matching region, with clk_full, clk_hold, clk_fab, clk_scan,
-                  clk_core_out, the resets, hold_req, hold_ack, test_mode, scan_en, scan_in and scan_out
-                  beside it
+                  clk_core_out, the resets, hold_req and hold_ack in 60 um west of it, and test_mode,
+                  scan_en, scan_in and scan_out in 60 um east of it
 =====  =========  ===========================================================================================
 
 The exact order is delivered as the pin order file. The fabric bus must reach fab_in_data within 5.0 ns of its
@@ -140,8 +143,10 @@ Scan
 ====
 
 The block has eight scan chains from scan_in[i] to scan_out[i]. Chain 7 holds the 288 fabric registers, and chains 0
-to 6 hold the core and register block flip-flops, about 870 each. With test_mode at 1 every tree runs from clk_scan at
-25 MHz, and with scan_en at 1 the chains shift. In functional operation test_mode and scan_en must be 0.
+to 6 hold the core and register block flip-flops in seven strips of nearly equal length. The chain lengths and the
+registers left off the chains are given in the Crocus-DRE specification, section Scan. With test_mode at 1 every
+tree runs from clk_scan at 25 MHz, and with scan_en at 1 the chains shift. In functional operation test_mode and
+scan_en must be 0.
 
 
 Hand-off views
@@ -166,6 +171,6 @@ The Makefile builds every view from a clean checkout of the repository.
    * - SPEF
      - extracted parasitics at each corner
    * - SDC
-     - constraints for the full, hold and shift modes
+     - constraints for the full, hold and shift modes, with test_mode and scan_en set by case analysis
    * - pin order
      - the side, layer and order of every pin

@@ -870,4 +870,6 @@ Test ports
 
 In functional operation test_mode and scan_en are 0. With test_mode = 1 every clock tree runs from clk_scan, and clk_cfg
 follows clk_scan too. With scan_en = 1 the eight chains shift from scan_in[i] to scan_out[i]. Chain 7 holds the 288
-fabric registers, and chains 0 to 6 hold the core and clk_cfg registers. Until scan insertion scan_out is 0.
+fabric registers, and chains 0 to 6 hold the core and clk_cfg registers. The registers of the clock switch, both
+stages of every synchronizer and the registers on a reset-release path are on no chain. The chain lengths and order
+are given in the Crocus-DRE specification, section Scan. Until scan insertion scan_out is 0.

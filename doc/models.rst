@@ -217,6 +217,13 @@ A read and a write on one address at one edge give POISON, a value outside the d
 folded. Words of a free slot and the bank at power-up also hold POISON, so any use of stale data fails a check.
 No stall or bypass is modelled beyond those that the specification states.
 
+The model decides forwarding in T, against the ingest writes in R, A and X. The RTL decides it one stage later, in R,
+against the ingest writes in A, X and W, and registers the selects for the slices. An operation always passes from T
+to R in the next cycle, so the RTL decides from the same information one cycle on, with the same distances and the
+same priority, and the model is not changed for it. The same holds for the word-arrival bit, which the RTL reads and
+sets in R. The completion next value that the model's readout uses is, in the RTL, slot_complete together with
+slot_completing gated by the readout's own issue register.
+
 Checks
 ------
 

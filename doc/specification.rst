@@ -78,16 +78,16 @@ Units
    * - completion front
      - ``dre_cpl_in``
      - skid buffer, T stage, 128 beat counters, 16 x 8 member-done bitmap, 16 x 32 word-arrival bitmap, protocol
-       checks, forwarding compares, read-port arbitration
+       checks, forwarding selects, read-port arbitration
      - 5,100
    * - bank slice (four)
      - ``dre_slice``
-     - 32 bits of the P and Q read-modify-write with forwarding, four ingest multipliers, four reconstruct columns, two
-       SRAM wrappers
+     - 32 bits of the P and Q read-modify-write with forwarding, four ingest multipliers, four reconstruct columns with
+       their own copy of a, b and the half select, two SRAM wrappers
      - 4 x 2,300
    * - readout
      - ``dre_readout``
-     - head-slot selection, word counter, issue registers, output credits, word context carried to W
+     - head-slot selection, word counter, issue registers, output credits, tag and flags carried to W
      - 600
    * - output buffer
      - ``dre_out_buf``
@@ -166,10 +166,14 @@ All unit connections are on the core clock except irq_clear, which comes from a 
      - readout
      - completion front
      - issue registers, a readout read in T
-   * - slot_complete, slot_complete_next
+   * - slot_complete
      - completion front
      - readout
-     - slot completion flags and their next state
+     - slot completion flags, registered
+   * - slot_completing
+     - completion front
+     - readout
+     - the slot whose last beat is in T, whether or not T fires, combinational from the T registers
    * - slot_error
      - completion front
      - readout
@@ -178,14 +182,18 @@ All unit connections are on the core clock except irq_clear, which comes from a 
      - completion front
      - event counters
      - pulse in the cycle after the T stage of a beat in error
-   * - op_valid, op_write, op_addr, op_first, op_fwd, op_c, op_p, op_data
+   * - op_valid, op_write, op_addr, op_c, op_p, op_data
      - completion front
      - slices
      - the operation in T, sampled into the R registers
-   * - rc_a, rc_b, rc_half
+   * - op_use_old, op_use_w, op_use_w2, op_use_w3
+     - completion front
+     - slices
+     - old-value selects of the operation in A, registered at the end of R, sampled into the X registers
+   * - ro_a, ro_b, ro_half
      - readout
      - slices
-     - coefficients and, at 8 columns, the half of the word in W
+     - coefficients and, at 8 columns, the half of the word, sampled into the R registers with the operation
    * - recon_data
      - slices
      - output buffer
@@ -259,9 +267,9 @@ For an ingest beat accepted on the completion stream in cycle 0, the stages fall
 =====  =====  ==========================================================================================
 Cycle  Stage  Work
 =====  =====  ==========================================================================================
-1      T      tag decode, beat counter, word-arrival bit, forwarding compares, member coefficient, address
-              into the register beside each macro
-2      R      read port samples the address at the end of the cycle, data scaled by c\ :sub:`m`
+1      T      tag decode, beat counter, member coefficient, address into the register beside each macro
+2      R      read port samples the address at the end of the cycle, data scaled by c\ :sub:`m`, word-arrival
+              bit read and set, forwarding compares
 3      A      SRAM access, DOUT into the old-value register
 4      X      new value = (first arrival ? 0 : forwarded or old value) xor contribution, into W
 5      W      write port samples W at the end of the cycle, copies kept in W2 and W3
@@ -291,6 +299,17 @@ cycle after its T stage, however many rules it breaks. A used beat with an early
 error flag at the end of its T stage. The flag is final from the cycle after the T stage of the beat that completes
 the slot until the slot is freed, and the readout samples it with each word in T.
 
+Each of the 128 beat counters increments in place when a beat of its slot and member is used. The only lookup through
+all of them in T is the count of the beat in T, which gives the word address. The checks for an early and a missing
+cpl_tlast are made in each slot from its own eight counters, and cpl_error is formed from the result of the slot that
+the beat names.
+
+Each slot has a register, last_member, that marks the one member still outstanding. It is loaded at allocation when
+the survivor mask has a single member, and otherwise when a member's read ends and leaves exactly one other member
+unfinished. A slot completes when the beat that ends its last member fires in T, so completion needs no count of the
+finished members. The completion front gives the readout two views of this. slot_complete is the registered
+completion flag, and slot_completing marks the slot whose last beat is in T, whether or not T fires in that cycle.
+
 Forwarding
 ----------
 
@@ -307,27 +326,43 @@ Distance    Older value when the younger beat is in X                           
 4 or more   written before the read is sampled                                          SRAM
 ==========  ==========================================================================  ======
 
-The selects are decoded in T and pipelined with the operation, and the nearest source wins when several match. The
-path in X is then one multiplexer and one XOR per bit, local to each slice. Only ingest writes are forwarding sources.
-Readout reads take forwarded values too, but write nothing.
+The selects are decoded in R, from the addresses of the operations in R, A, X and W. A write in A, X or W is one, two
+or three cycles ahead of the operation in R, so it is in W, W2 or W3 when that operation reaches X, and the nearest
+source wins when several match. The completion front registers the selects (op_use_old, op_use_w, op_use_w2 and
+op_use_w3) at the end of R, and they reach the slices while the operation is in A, one stage ahead of use. The path in
+X is then one multiplexer and one XOR per bit, local to each slice. Decoding in R keeps the beat counter lookup of T
+apart from the long wires to the corridors. Only ingest writes are forwarding sources. Readout reads take forwarded
+values too, but write nothing.
+
+The selects are gated by the valid flag of the operation in R, so a slice takes the read port's old value only for a
+valid operation. The macro's read data is unknown until its first read, and without the gate a four-state simulation
+of the scan-stitched netlist showed scan_out unknown for one cycle after reset.
 
 Word-arrival bit
 ----------------
 
-The banks are never cleared. Instead, a word's arrival bit is set when the first beat for it passes T, and that first
-beat treats the old value as zero. A readout read of a word whose bit is still clear returns zero for P and Q. The
-bitmaps and beat counters of a slot are cleared when the slot is allocated.
+The banks are never cleared. Instead, a word's arrival bit is set when the first beat for it passes R, and that first
+beat treats the old value as zero, because none of its selects is set. The bit is read and set in the same stage, so
+a beat to the same word one cycle behind already finds it set. A readout read of a word whose bit is still clear
+returns zero for P and Q. The bitmaps and beat counters of a slot are cleared when the slot is allocated.
 
 Readout
 -------
 
-The readout starts on the head slot of the retire queue as soon as that slot is complete and a credit is free. It uses
-the completion front's next-state completion flags, so it decides to issue word 0 in the cycle in which the slot's last
-beat passes T, and word 0 is in T one cycle later. It copies the slot's a, b and tag into its own registers and carries
-them with each word through R, A and X to W, together with the sector error flag sampled when the word is in T. The
-reconstruct columns work combinationally on the W registers, and the output buffer stores the tag, the last-word flag
-and the sector error flag beside the data. Back-to-back readouts of two slots therefore never mix coefficients or tags.
-The slot returns to the free list when its word 31 enters the output buffer.
+The readout starts on the head slot of the retire queue as soon as that slot is complete and a credit is free. A slot
+counts as complete when its slot_complete flag is set, or when slot_completing is set and the readout's own issue
+register is low. T does not fire for ingest in a cycle in which the readout issues, so the beat in T completes the
+slot only when the issue register is low, and applying that gate in the readout keeps the path from the issue
+register out of the completion front. The readout therefore decides to issue word 0 in the cycle in which the slot's
+last beat passes T, and its issue register is high with word 0 one cycle later.
+
+At the start of a slot the readout copies the slot's a, b and tag into its issue registers. Each slice samples a, b and the
+half select (ro_a, ro_b and ro_half) with the operation and carries its own copy through R, A and X to W, so the
+reconstruct columns read only registers in their own corridor. The readout carries the tag, the last-word flag and the
+sector error flag, sampled when the word is in T, through the same stages. The reconstruct columns work
+combinationally on the W registers, and the output buffer stores the tag, the last-word flag and the sector error flag
+beside the data. Back-to-back readouts of two slots therefore never mix coefficients or tags. The slot returns to the
+free list when its word 31 enters the output buffer.
 
 Output credits
 --------------
@@ -395,9 +430,10 @@ implemented, and any other value stops elaboration. The block is built with 16.
 
 With 16 columns each slice rebuilds its four bytes in W in one cycle, so a readout word takes one read-port cycle.
 With 8 columns the readout issues every word twice, in back-to-back cycles, once for each half, and the second issue
-takes no credit. rc_half selects the half in W. In the first of the two cycles each slice rebuilds its bytes 0 and 1
-and holds them in a register for one cycle. In the second it rebuilds bytes 2 and 3, and the whole word enters the
-output buffer. Only the second issue counts as a word for the output buffer and for freeing the slot.
+takes no credit. The half select that each slice carries to W chooses the half. In the first of the two cycles each
+slice rebuilds its bytes 0 and 1 and holds them in a register for one cycle. In the second it rebuilds bytes 2 and 3,
+and the whole word enters the output buffer. Only the second issue counts as a word for the output buffer and for
+freeing the slot.
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +658,8 @@ through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``):
 * both edges of rst_cfg_n into clk_core,
 * the select register, the enables and the reset hand-over signals between the sides of the clock switch.
 
+The timing exceptions on these crossings are given in Constraints.
+
 
 Resets
 ======
@@ -741,25 +779,46 @@ input and sequencer), so a write to the member table takes effect when the engin
 never see it.
 
 
+Synthesis
+=========
+
+The block is synthesized flat against the slow-corner views, with the full-rate period of 8.51 ns, and the buffers
+that ABC inserts are removed afterwards. Synthesis keeps the clock switch, the test clock multiplexers, the clk_cfg
+gate, the clk_core_out buffer and every synchronizer as written. Without this, two synchronizers of one signal on one
+clock are merged into one.
+
+Each slice also keeps its own copy of the registers that are the same in every slice, such as the operation's
+valid, write and address bits, its old-value selects, and a, b and the half select at each stage. Flat synthesis
+would otherwise merge them into one copy that drives all four corridors across the die.
+
+From the floorplan on, the cells from the clock ports to the switch output, the switch's enable registers, the test
+multiplexers, the clk_cfg gate and the clk_core_out buffer are dont_touch, and so is the net from the first stage of
+each synchronizer to its second.
+
+
 Floorplan
 =========
 
 Outline
 -------
 
-The outline is a 3:2 rectangle with its long side east-west, sized for 52% utilization of the core at the floorplan.
+The outline is a 3:2 rectangle with its long side east-west, sized from the first full-size synthesis for 52%
+utilization of the core at the floorplan.
 
-============================================================  ==========================
-Item                                                          Value
-============================================================  ==========================
-standard cells after first synthesis (estimate)               0.49 mm\ :sup:`2`
-macros, 8 x 685.49 x 219.77 um                                1.205 mm\ :sup:`2`
-core area, (0.49 + 1.205) / 0.52                              3.26 mm\ :sup:`2`
-core, 3:2                                                     2,210 x 1,475 um
-die, with a 10 um margin on every side                        2,230 x 1,495 um
-============================================================  ==========================
+==================================================================  ==========================
+Item                                                                Value
+==================================================================  ==========================
+standard cells after first synthesis, without the ABC buffers       0.554 mm\ :sup:`2`
+macros, 8 x 685.49 x 219.77 um                                      1.205 mm\ :sup:`2`
+core area, (0.554 + 1.205) / 0.52                                   3.38 mm\ :sup:`2`
+core, 4,706 sites of 0.48 um by 396 rows of 3.78 um                 2,258.88 x 1,496.88 um
+core origin in the die                                              (10.08, 11.34) um
+die, exactly 3:2                                                    2,279.04 x 1,519.36 um
+==================================================================  ==========================
 
-The core size is recomputed from the area of the first synthesis and is listed with the measured figures.
+The core starts and ends on whole sites and rows. The margin between die and core is 10.08 um on the west and east
+edges, 11.34 um on the south edge and 11.14 um on the north edge. The utilization that each netlist reaches at the
+floorplan is listed with the measured figures.
 
 ::
 
@@ -773,7 +832,7 @@ The core size is recomputed from the area of the first synthesis and is listed w
     |        |=== corridor B, slice 2 =|   |= slice 3 =============|      |
     |        | Q2   pins up            |   | Q3   pins up          |      |
     +--------------------------------------------------------------------+
-       south edge, fab_out_data[143:0] at the spine, clock, reset, test and switch ports beside it
+       south edge, fab_out_data[143:0] at the spine, clock, reset and switch ports west of it, test ports east
 
 Macro field
 -----------
@@ -792,50 +851,62 @@ Rows 2 and 3 (Q0 and Q1 above, P2 and P3 below) stand back to back with a 5 um g
 macro's Metal2 and NWell shapes reach to within 0.03 um of its pinless edge, so two abutted macros would put them 0.06
 um apart, against a Metal2 spacing of 0.21 um.
 
-The macros are placed by a query on their master name, on the manufacturing grid, with halos, and with placement
-blockages in any channel too narrow for rows.
+The macros are found by a query on their master name and placed as a field in the middle of the core. The columns
+start on the 0.48 um site grid and the field's lower edge on the manufacturing grid, which makes the spine 70.03 um
+wide. Each macro has a halo of 10 um, and the rows stop a halo short of it. A channel between two macros that leaves
+less than 10 um of rows once the halos are taken off gets a hard placement blockage, which covers the 5 um gap. The
+spine gets a soft placement blockage, so that it stays free of logic as far as the placer allows.
 
-==============================================  ==========
+==============================================  ============
 Vertical stack                                  Height
-==============================================  ==========
-four macro rows, 4 x 219.77 um                  879 um
+==============================================  ============
+four macro rows, 4 x 219.77 um                  879.08 um
 two corridors, 2 x 170 um                       340 um
 gap between rows 2 and 3                        5 um
-north and south margins, about 125 um each      251 um
-core height                                     1,475 um
-==============================================  ==========
+north and south margins, 136.4 um each          272.8 um
+core height                                     1,496.88 um
+==============================================  ============
 
-==============================================  ==========
+==============================================  ============
 Horizontal stack                                Width
-==============================================  ==========
-two macro columns, 2 x 685.49 um                1,371 um
-spine                                           70 um
-west region, about                              440 um
-east region, about                              330 um
-core width                                      2,210 um
-==============================================  ==========
+==============================================  ============
+two macro columns, 2 x 685.49 um                1,370.98 um
+spine                                           70.03 um
+west region                                     408.96 um
+east region                                     408.91 um
+core width                                      2,258.88 um
+==============================================  ============
 
-The 769 um beside the macro field is shared between the west region (registers, descriptor input, sequencer,
-readout, output buffer and event counters, about 6,900 cells) and the east region (completion front and command
-port, about 5,100 cells) in proportion to their logic.
+The field is centred in the core, so the 818 um beside it is split evenly between the west region (registers,
+descriptor input, sequencer, readout, output buffer and event counters, about 6,900 cells) and the east region
+(completion front and command port, about 5,100 cells).
 
 Spine and fabric bus
 --------------------
 
-A 70 um spine between the macro columns carries the fabric bus from north to south, with fabric stage 1 in the north
-margin and stage 2 in the south margin. At two tracks per wire on Metal2 and Metal4 (0.96 um), the 144 bits need 69 um
-of the spine. Each fabric bus has a pin region of about 150 um centred on the spine, because 144 pins at two Metal2
-tracks each need 138 um, and the margins fan the bits into the spine. The clock switch and the test clock multiplexers
-sit at the south end of the spine beside the clock ports, and the core clock trunk runs up the spine.
+The 70.03 um spine between the macro columns carries the fabric bus from north to south. At two tracks per wire on
+Metal2 and Metal4 (0.96 um), the 144 bits need 69 um of it. Each fabric bus has a pin region of 150 um centred on the
+spine, because 144 pins at two Metal2 tracks each need 138 um, and the margins fan the bits into the spine.
+
+Fabric stage 1 is placed by script in the rows under the north pins and stage 2 in the rows above the south pins,
+each in bit order in a block 150 um wide centred on its pins. The placer alone does not do this, because it sees a
+chain of two-pin nets whose length is the same wherever stage 1 lies.
+
+The cells of the clock switch, the two test clock multiplexers, the clk_cfg gate and the clk_core_out buffer are also
+placed by script, in the first rows of the core beside the clk_full and clk_hold pins on the south edge. The paths
+from the clock ports to the roots of the trees then stay short and matched. Without this, the placer put 135 fF of
+wire between the switch output and the core test multiplexer, which cost about 0.9 ns of insertion delay.
 
 Pins
 ----
 
 Pins follow the data. On the west edge, recon_tdata[63:0] faces corridor A and recon_tdata[127:64] faces corridor B,
-with desc_* and axil_* to the north of them. On the east edge, cpl_tdata[63:0] faces corridor A and cpl_tdata[127:64]
-faces corridor B, with cmd_* to the north. The clock, reset, switch and test ports, and clk_core_out, are on the south
-edge beside the fabric pin region. Pins on the west and east edges use Metal3, and pins on the north and south edges
-use Metal2.
+with the other recon_* ports between the two corridors and desc_*, axil_*, cfg_irq and cfg_phase north of corridor A.
+On the east edge, cpl_tdata[63:0] faces corridor A and cpl_tdata[127:64] faces corridor B, with the other cpl_* ports
+and cpl_flush_done between the two corridors and cmd_* north of corridor A. On the south edge, the clock, reset and
+switch ports and clk_core_out lie in a 60 um region west of the fabric pin region, and test_mode, scan_en, scan_in and
+scan_out in a 60 um region east of it. Pins on the west and east edges use Metal3, and pins on the north and south
+edges use Metal2.
 
 ======  ======  ============================================================================
 Edge    Pins    Ports
@@ -855,8 +926,11 @@ Port budgets
 ------------
 
 Each port budget is a share of the period of the clock that times the port, so the hold mode keeps the same fractions.
-Every input is driven by sg13g2_buf_4 and every output is loaded with 10 fF. The internal share is what remains for
-the block after the external delay and the setup uncertainty, and it includes the clock insertion delay.
+Every input is driven by sg13g2_buf_4 and every output is loaded with 10 fF. The external delay counts from the mean
+arrival of the clock at the block's registers, through a reference pin on the register nearest that mean, because the
+neighbours run from the same tree through clk_core_out. The internal share is what remains for the block after the
+external delay and the setup uncertainty, and it does not contain the insertion delay. Before the clock tree exists
+the budgets count from the ideal clock edge, and the constraints are read again once the tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -892,95 +966,258 @@ the block after the external delay and the setup uncertainty, and it includes th
      - 50%
      - 10 ns
      - 4.7 ns
-   * - scan_*, test_mode, outside shift
+   * - scan_in[6:0], scan_out[6:0], scan_en, test_mode, outside shift
      - clk_core
      - 4.255 ns
      - 50%
      - 8.51 ns
      - 4.0 ns
-   * - every port in shift
+   * - scan_in[7], scan_out[7], outside shift
+     - clk_fab
+     - 5.0 ns
+     - 50%
+     - 10 ns
+     - 4.7 ns
+   * - every port in shift except the clocks and the asynchronous inputs
      - clk_scan
      - 20 ns
      - 50%
      - 40 ns
      - 18.8 ns
+   * - hold_req, rst_core_n, rst_cfg_n, rst_fab_n
+     - see text
+     - 0
+     -
+     -
+     - 4.0 ns bound
 
 In the hold mode the same shares give 7.99 ns west, 10.11 ns east and 18.10 ns on the register bus. The fabric bus
-keeps 5.0 ns in every functional mode because clk_fab does not change.
+keeps 5.0 ns in every functional mode because clk_fab does not change. The asynchronous inputs have no budget. They
+get an input delay of zero against clk_core (rst_fab_n against clk_fab, and every one against clk_scan in shift),
+and their paths are bounded as given in Constraints.
 
-The east outputs are the tightest. With an insertion delay of up to 2.7 ns, 1.25 ns is left for the clock-to-output
-delay of the port register and its wire, so the cmd_* and cpl_tready registers are placed beside their pins. Port
-registers must lie within 500 ps of the mean clock arrival.
+The east outputs are the tightest, with 3.955 ns for the clock-to-output delay of the port register and its wire, so
+the cmd_* and cpl_tready registers are placed beside their pins. Port registers must lie within 500 ps of the mean
+clock arrival, because the budgets count from that mean.
 
 SRAM timing and the early SRAM clock
 ------------------------------------
 
-The SRAM clock pins hang on their own branch of the core tree, balanced about 0.8 ns ahead of the register mean. At
-the slow corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold for 1.0 ns after the clock (0.40 ns fast)
-while its setup time is negative.
+The SRAM clock pins hang on their own branch of the core tree, ahead of the register mean. The planned advance is
+about 0.8 ns. The tree builder balances the branch by itself, and on the first tree runs it put the SRAM clock pins
+1.4 to 1.7 ns ahead of the registers. At the slow corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold
+for 1.0 ns after the clock (0.40 ns fast) while its setup time is negative.
 
-=========================================================  ===========
-Read path, DOUT into the old-value register, slow corner    Time
-=========================================================  ===========
-clk_core period                                             8.51 ns
-setup uncertainty                                           -0.255 ns
-SRAM clock advance on the register mean                    +0.8 ns
-read access, CLK to DOUT                                    -6.56 ns
-left for setup, derates and DOUT wiring                     2.495 ns
-setup, 5% derates and wiring (estimate)                     about -0.6 ns
-slack (estimate)                                            about 1.9 ns
-=========================================================  ===========
+==========================================================  ==============  ==============
+Read path, DOUT into the old-value register, slow corner     Planned         First trees
+==========================================================  ==============  ==============
+clk_core period                                              8.51 ns         8.51 ns
+setup uncertainty                                            -0.255 ns       -0.255 ns
+SRAM clock advance on the register mean                     +0.8 ns         +1.4 ns
+read access, CLK to DOUT                                     -6.56 ns        -6.56 ns
+left for setup, derates and DOUT wiring                      2.495 ns        3.095 ns
+setup, 5% derates and wiring (estimate)                      about -0.6 ns   about -0.6 ns
+slack (estimate)                                             about 1.9 ns    about 2.5 ns
+==========================================================  ==============  ==============
 
-On the write side, the W register clock arrives 0.8 ns after the SRAM clock. The DIN hold of 1.0 ns and the 50 ps of
-uncertainty, less that advance, leave 0.25 ns that each DIN path must provide by its own delay. The register's
-clock-to-output delay gives most of it. Without the advance, all 256 DIN bits would need about 1 ns of hold buffering
-each. The advance costs 0.8 ns on the address and DIN setup paths, which are short because their registers sit beside
-the macros. The advance is set from the first clock tree run.
+On the write side, the W register clock arrives one advance after the SRAM clock. With 0.8 ns, the DIN hold of 1.0 ns
+and the 50 ps of uncertainty leave 0.25 ns that each DIN path must provide by its own delay, and the register's
+clock-to-output delay gives most of it. With 1.4 ns or more the advance alone covers the hold. Without any advance, all
+256 DIN bits would need about 1 ns of hold buffering each. The advance is taken from the address and DIN setup paths,
+which are short because their registers sit beside the macros, so 1.7 ns still leaves them about 6.5 ns at full rate.
 
 Clock tree
 ----------
 
-One tree behind the switch serves both rates. The targets are listed here and measured on the final layout at every
-corner and mode by the project's own scripts.
+One tree behind the switch serves both rates. The trees are built below the clock switch and the test clock
+multiplexers, whose matched cells stay as they are, from three roots: the output of the core test multiplexer (core
+tree), the output of the clk_cfg gate (clk_cfg tree) and the output of the fabric test multiplexer (fabric tree). The
+tree builder inserts buffers 250 um apart on long wires and clusters the sinks in groups of 8, which is also the
+fanout limit of the kit's Liberty. On the first tree run, buffers 250 um apart gave 0.6 ns less insertion delay than
+100 um. The SRAM clock pins form their own branch (see SRAM timing and the early SRAM clock). While the tree is built
+the registers and the cells that hang on a tree lose their dont_touch mark, and they get it back afterwards.
 
-================================================  ==================
+After the tree the constraints are read again, so that the port budgets count from the mean arrival of the built
+tree, and timing is repaired at the slow and fast corners.
+
+The targets are listed here and measured on the final layout at every corner and mode by the project's own scripts.
+
+================================================  ==========================================
 Item                                              Target
-================================================  ==================
+================================================  ==========================================
 insertion delay, core tree, both rates            at most 2.7 ns
 skew over core and clk_cfg registers              at most 0.6 ns
 skew over the fabric stages                       at most 0.5 ns
-SRAM clock pins ahead of the register mean        about 0.8 ns
+SRAM clock pins ahead of the register mean        about 0.8 ns planned, 1.4 to 1.7 ns built
 port registers from the mean arrival              within 0.5 ns
-================================================  ==================
+================================================  ==========================================
+
+
+Constraints
+===========
+
+The three modes share one set of constraints, in flow/sdc/common.tcl, which flow/sdc/full.sdc, hold.sdc and shift.sdc
+read with their mode name. The port budgets and the uncertainty are given in Port budgets and in Uncertainty and
+derates. clk_core_out has the uncertainty of the clock that it forwards, and the 5% derates apply to cell and net
+delays alike.
+
+Clocks by mode
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Clock
+     - Defined on
+     - full
+     - hold
+     - shift
+   * - clk_full
+     - port clk_full
+     - 8.51 ns
+     - 8.51 ns
+     - 8.51 ns
+   * - clk_hold
+     - port clk_hold
+     - 20 ns
+     - 20 ns
+     - 20 ns
+   * - clk_fab
+     - port clk_fab
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - clk_scan
+     - port clk_scan
+     - 40 ns
+     - 40 ns
+     - 40 ns
+   * - clk_core
+     - u_switch.out_nand/Y, combinational generated clock
+     - from clk_full, 8.51 ns
+     - from clk_hold, 20 ns
+     - not defined
+   * - clk_cfg
+     - u_cfg_gate.gate/GCLK, generated clock, edges 1, 2 and 5 of clk_core
+     - 17.02 ns
+     - 40 ns
+     - not defined
+   * - clk_core_out
+     - port clk_core_out, combinational generated clock from the core test multiplexer output
+     - from clk_core
+     - from clk_core
+     - from clk_scan
+
+clk_core takes as its master the source that the mode selects. The switch output is a NAND of both gated port clocks,
+so both port clocks would otherwise reach the core tree beside clk_core. clk_full and clk_hold are therefore stopped
+at the functional input of the core test multiplexer (set_sense -stop_propagation), and each mode times the core tree
+from its own source only. They still time the registers of the switch.
+
+clk_cfg is high for half a core period in every second core period, and its rising edges are clk_core rising edges.
+Paths between clk_core and clk_cfg are therefore timed in one core period, with no exception. In shift, clk_scan
+reaches every tree through the test multiplexers, and the clk_cfg gate is held open by its test enable, so clk_scan
+times every register on a tree.
+
+Mode selection
+--------------
+
+In full and hold, test_mode and scan_en are set to 0 by case analysis, and in shift to 1. The clock network search
+ignores case analysis, so the input of each test multiplexer that the mode does not use is disabled as well (A1 in
+full and hold, A0 in shift).
+
+Exceptions
+----------
+
+These are the only exceptions. No path has a multicycle, and no other path is cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Exception
+     - Where
+     - Reason
+   * - set_max_delay 4.0 -ignore_clock_latency, and set_false_path -hold
+     - from hold_req, rst_core_n, rst_cfg_n and rst_fab_n
+     - The inputs are asynchronous to every clock and enter through two-stage synchronizers or as asynchronous
+       resets, so hold has no meaning for them. The bound, a little under half a clk_full period (4.255 ns), keeps
+       each crossing within the cycles that the reset and switch sequences count for it.
+   * - set_max_delay 4.0 -ignore_clock_latency, and set_false_path -hold
+     - to the first stage of every synchronizer in the clock switch
+     - The select, the two enables and the reset hand-over cross between clk_full, clk_hold and clk_core through
+       these synchronizers. The bound keeps a switch within the cycles counted in Switch time.
+   * - set_sense -stop_propagation for clk_full and clk_hold
+     - functional input of the core test multiplexer, full and hold
+     - Each mode times the core tree from clk_core alone, as described above.
+   * - set_disable_timing
+     - unused input of each test multiplexer
+     - The clock network search ignores case analysis.
+   * - set_clock_groups -logically_exclusive
+     - clk_scan against clk_full, clk_hold, clk_core, clk_cfg, clk_core_out and clk_fab, in the flow only
+     - The test multiplexers never pass clk_scan and a functional clock together (see Constraints in the flow).
+
+Constraints in the flow
+-----------------------
+
+The flow reads the full-mode constraints with SDC_SCAN_FREE set, from synthesis on. test_mode and scan_en are then
+left free and no test multiplexer input is disabled, so clk_scan shares every tree with the functional clocks and forms
+a logically exclusive group with them. scan_in, scan_out, scan_en and test_mode are budgeted against clk_scan at 50%.
+Repair then sees the shift paths beside the full-rate paths. The hand-off constraints are the three sign-off files,
+with their case analysis.
 
 
 Power grid
 ==========
 
-Metal1 rails follow the standard cell rows. Metal5 stripes run east-west across the whole core, over the macros too,
-where they join the macros' Metal4 VDD!, VDDARRAY! and VSS! pins. VDDARRAY! is joined to VDD. TopMetal1 stripes run
-north-south, connect to the Metal5 stripes and the Metal1 rails where they cross, and are the block's supply pins.
-TopMetal2 is left to the chip.
+Metal1 rails 0.44 um wide follow the standard cell rows. Metal5 stripes 2 um wide run east-west across the core, over
+the macros too, in VDD and VSS pairs at a pitch of 75.6 um (20 rows). Each lies between two rails, where it blocks
+none of the rails' via stacks. Over the macros they join the macros' Metal4 VDD!, VDDARRAY! and VSS! pins.
+VDDARRAY! is joined to VDD. TopMetal1 stripes 3.2 um wide run north-south in VDD and VSS pairs, 4.0 um apart, at a
+pitch of 75.6 um, and one pair runs up the middle of the spine. Pairs are used because the rows in the spine are too
+short to reach two stripes 37.8 um apart. The Metal1 rails and the Metal5 stripes join the TopMetal1 stripes through
+via stacks where they cross, and the TopMetal1 stripes are the block's supply pins. TopMetal2 is left to the chip.
 
 The chip is assumed to run TopMetal2 straps east-west at a pitch of 100 um over the block. Their crossings with the
 TopMetal1 supply pins are the feed points, and the static drop is measured from them at the power of the sustained
 workload. The limit is 3% of the 1.2 V supply on each rail, that is 36 mV on VDD and 36 mV on VSS. It covers the
 block's grid only, because the chip's own drop down to the feed points adds to it.
 
-The block draws about 100 mW (estimate), or about 85 mA. With TopMetal1 stripes about 75 um apart, a Metal1 rail
+The block draws about 100 mW (estimate), or about 85 mA. With a TopMetal1 pair every 75.6 um, a Metal1 rail
 (0.44 um at 0.135 ohm per square) carries about 0.2 uA per um and drops well under 1 mV between two stripes, and a
 TopMetal1 stripe drops less than that between two feed points. The drop is therefore set by the via stacks and by the
 current peaks in the slice corridors, and it is expected to stay well under the limit.
 
 
+Routing
+=======
+
+Signals are routed on Metal2 to TopMetal1, and TopMetal2 is left to the chip. North-south wires can cross the
+middle pair of macro rows only in the west and east regions, in the spine, or on TopMetal1 over the macros, so every
+track there is needed. The global router therefore derates its layers only lightly: Metal2, which carries most of
+the pin access, by 0.20, Metal3 by 0.15, and Metal4 to TopMetal1 by 0.05. On the same placement, derating of 0.45,
+0.35 and 0.10 left 14,437 overflow after global routing, and these values left 393.
+
+
 Scan
 ====
 
-There are eight scan chains, stitched by placement. Chain 7 holds the 288 fabric registers, which have their own tree.
-Chains 0 to 6 share the core and clk_cfg registers evenly, about 870 each, which takes about 35 us to shift at 25 MHz.
-The clock switch registers, the reset synchronizers and every synchronizer stage are left out of the chains, and no
-chain ends on a synchronizer stage. In shift mode test_mode and scan_en are 1 and every scanned register runs from
-clk_scan. The scan ports are declared in the RTL, with scan_out tied low until scan insertion.
+There are eight scan chains. The registers are replaced by their scan versions just before the power grid is built,
+and the chains are stitched by position after global placement. Chain 7 holds the 288 fabric registers, which have
+their own tree. Chains 0 to 6 share the core and clk_cfg registers evenly, in seven strips from west to east, and hold
+914 or 915 registers each in the current netlist, which takes about 37 us to shift at 25 MHz. Each chain starts and
+ends at the south edge, where the scan ports are. It climbs the west half of its strip in bands 20 um high and comes
+back down the east half.
+
+These registers are on no chain (38 in the current netlist):
+
+* the registers of the clock switch,
+* both stages of every synchronizer,
+* the registers on a reset-release path, that is each register that drives an asynchronous reset and each register
+  behind it (cfg_hold and cfg_rst_n_int), because they would reset part of a chain while it shifts.
+
+No chain therefore begins or ends on a synchronizer stage. In shift mode test_mode and scan_en are 1 and every scanned
+register runs from clk_scan. The scan ports are declared in the RTL, with scan_out tied low until scan insertion.
 
 
 Verification
@@ -1091,8 +1328,8 @@ simulation without delays.
      - to be measured
      - placement
    * - core size and utilization at the floorplan
-     - 2,210 x 1,475 um, 52%
-     - to be measured
+     - 3:2, 52%
+     - 2,258.88 x 1,496.88 um, 53.1%
      - floorplan check
    * - slice placement density
      - about 55%
@@ -1124,8 +1361,8 @@ simulation without delays.
      - clock measurement
    * - SRAM clock advance
      - about 0.8 ns
-     - to be measured
-     - clock measurement
+     - 1.4 to 1.7 ns
+     - first clock trees
    * - clk_core_out delay from the switch output
      - reported
      - to be measured
@@ -1160,7 +1397,7 @@ simulation without delays.
      - sign-off
    * - smallest macro-to-macro distance
      - 5 um
-     - to be measured
+     - 5.0 um
      - floorplan check
    * - DRC and LVS errors
      - 0

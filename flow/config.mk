@@ -32,11 +32,12 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export SDC_SCAN_FREE = 1
 
 # floorplan
-# Sized from the first synthesis, 0.554 mm2 of cells once the ABC buffers are
-# removed and the ties split, and 1.205 mm2 of macros, for 52% utilization in
-# a 3:2 outline. The core's origin and size are whole sites and rows.
-export DIE_AREA = 0 0 2279.04 1519.36
-export CORE_AREA = 10.08 11.34 2268.96 1508.22
+# Sized from the synthesis of the timing-fixed RTL, 1.797 mm2 of cells, ties
+# and macros at the floorplan, for 52% utilization in a 3:2 outline. The first
+# synthesis had 0.554 mm2 of cells and gave a core 1% smaller. The core's
+# origin and size are whole sites and rows.
+export DIE_AREA = 0 0 2304.00 1536.00
+export CORE_AREA = 10.08 11.34 2293.92 1523.34
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2

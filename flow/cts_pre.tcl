@@ -3,7 +3,7 @@
 # the tree builder starts below the clock switch and the test muxes, whose
 # matched cells must stay as they are.
 set block [ord::get_db_block]
-foreach {name inst pin} {clk_core u_core_mux.mux X clk_cfg u_cfg_gate.gate GCLK clk_fab_tree u_fab_mux.mux X} {
+foreach {name inst pin} {clk_cfg u_cfg_gate.gate GCLK clk_fab_tree u_fab_mux.mux X} {
   set net [[[$block findInst $inst] findITerm $pin] getNet]
   if {[$net getName] ne $name} {
     $net rename $name
@@ -17,3 +17,27 @@ foreach register [all_registers -cells] {
   unset_dont_touch $register
 }
 unset_dont_touch [get_cells {u_cfg_gate.gate u_core_out.buffer}]
+
+# core tree root buffer
+# The core test mux is a small cell, so a strong buffer beside it drives the
+# trunk. Left to the tree builder, the root buffer landed far from the mux,
+# whose slow edge then cost 0.9 ns of insertion delay. It is fixed, because
+# the tree builder otherwise moves its root to the middle of the sinks.
+set mux [$block findInst u_core_mux.mux]
+set source [[$mux findITerm X] getNet]
+$source rename clk_core_source
+set trunk [odb::dbNet_create $block clk_core]
+$trunk setSigType CLOCK
+foreach iterm [$source getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_core_root_buffer]
+[$root findITerm A] connect $source
+[$root findITerm X] connect $trunk
+lassign [$mux getLocation] mux_x mux_y
+$root setLocation [expr {$mux_x + [[$mux getMaster] getWidth] + 480}] $mux_y
+$root setPlacementStatus FIRM
+global_connect

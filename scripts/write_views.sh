@@ -1,0 +1,91 @@
+#!/bin/bash
+# usage: [VIEWS_ODB=FILE] [VIEWS_GDS=FILE] [VIEWS_OUT=DIR] [VIEWS_JOBS=N] scripts/write_views.sh
+# Writes the hand-off views from the final database, one openroad session
+# for each step, mode and corner, and fails on any view that is missing.
+set -u
+cd "$(dirname "$0")/.."
+
+design=crocus_dre
+modes="full hold shift"
+corners="slow typical fast"
+export VIEWS_ODB=${VIEWS_ODB:-build/flow/results/ihp-sg13g2/crocus_dre/base/6_final.odb}
+export VIEWS_OUT=${VIEWS_OUT:-build/views}
+gds=${VIEWS_GDS:-${VIEWS_ODB%.odb}.gds}
+jobs=${VIEWS_JOBS:-4}
+out=$VIEWS_OUT
+logs=$out/logs
+
+if [ ! -f "$VIEWS_ODB" ]; then
+  echo "FAIL  views: missing database $VIEWS_ODB"
+  exit 1
+fi
+rm -rf "$logs" "$out/spef" "$out/sdc" "$out/lib" "$out/$design".*  "$out/${design}"_*
+mkdir -p "$logs"
+
+step() {
+  local name=$1
+  shift
+  env "$@" openroad -exit -no_splash -threads 1 scripts/write_views.tcl >"$logs/$name.log" 2>&1 ||
+    echo "FAIL  session $name, see $logs/$name.log"
+}
+
+# at most VIEWS_JOBS sessions at a time
+start() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  step "$@" &
+}
+
+started=$(date +%s)
+{
+  # layout views and parasitics first, since the models read the SPEF
+  start layout VIEWS_STEP=layout
+  for corner in $corners; do
+    start "spef_$corner" VIEWS_STEP=spef VIEWS_CORNER=$corner
+  done
+  wait
+
+  for mode in $modes; do
+    for corner in $corners; do
+      start "model_${mode}_$corner" VIEWS_STEP=model VIEWS_MODE=$mode VIEWS_CORNER=$corner
+    done
+    start "sdc_$mode" VIEWS_STEP=sdc VIEWS_MODE=$mode
+  done
+  wait
+} >"$logs/sessions.txt"
+
+if [ -f "$gds" ]; then
+  cp "$gds" "$out/$design.gds"
+else
+  echo "FAIL  no GDS at $gds" >>"$logs/sessions.txt"
+fi
+
+# every view must be there
+expected="$design.gds $design.lef $design.v ${design}_logic.v ${design}_pins.csv"
+for corner in $corners; do
+  expected="$expected spef/${design}_$corner.spef"
+done
+for mode in $modes; do
+  expected="$expected sdc/${design}_$mode.sdc"
+  for corner in $corners; do
+    expected="$expected lib/${design}_${mode}_$corner.lib"
+  done
+done
+
+missing=0
+present=0
+for view in $expected; do
+  if [ -s "$out/$view" ]; then
+    echo "PASS  $view: $(du -h "$out/$view" | cut -f1)"
+    present=$((present + 1))
+  else
+    echo "FAIL  $view: missing"
+    missing=$((missing + 1))
+  fi
+done
+cat "$logs/sessions.txt"
+grep -h "^write_views: " "$logs"/*.log | sort -u
+echo "views: written to $out in $(($(date +%s) - started)) s"
+echo "$present passed, $missing failed"
+[ "$missing" -eq 0 ] && [ ! -s "$logs/sessions.txt" ]
