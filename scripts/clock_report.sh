@@ -1,5 +1,5 @@
-#!/bin/bash
-# usage: [CLOCK_ODB=FILE] [CLOCK_SPEF_SLOW=FILE ...] [CLOCK_OUT=DIR] [CLOCK_JOBS=N] scripts/clock_report.sh
+#!/bin/sh
+# usage: [CLOCK_ODB=FILE] [CLOCK_SPEF_SLOW=FILE ...] [CLOCK_OUT=DIR] [CLOCK_JOBS=N] sh scripts/clock_report.sh
 # Runs scripts/clock_report.tcl in one openroad session for each mode and
 # corner, from the project's root, and fails on any miss.
 set -u
@@ -12,6 +12,14 @@ jobs=${CLOCK_JOBS:-4}
 export CLOCK_ODB=${CLOCK_ODB:-build/flow/results/ihp-sg13g2/crocus_dre/base/6_final.odb}
 export CLOCK_OUT=$out
 
+# one session, as started below
+if [ $# -eq 2 ]; then
+  eval "spef=\${CLOCK_SPEF_$(echo "$2" | tr a-z A-Z):-}"
+  CLOCK_MODE=$1 CLOCK_CORNER=$2 CLOCK_SPEF=$spef \
+    openroad -exit -no_splash -threads 1 scripts/clock_report.tcl >"$out/${1}_$2.log" 2>&1
+  exit 0
+fi
+
 if [ ! -f "$CLOCK_ODB" ]; then
   echo "FAIL  clock_report: missing database $CLOCK_ODB"
   exit 1
@@ -19,24 +27,13 @@ fi
 mkdir -p "$out"
 rm -f "$out"/*.log
 
-run() {
-  local mode=$1 corner=$2
-  local variable=CLOCK_SPEF_${corner^^}
-  CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_SPEF=${!variable:-} \
-    openroad -exit -no_splash -threads 1 scripts/clock_report.tcl >"$out/${mode}_$corner.log" 2>&1
-}
-
 # sessions, at most CLOCK_JOBS at a time
 started=$(date +%s)
 for mode in $modes; do
   for corner in $corners; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-      wait -n
-    done
-    run "$mode" "$corner" &
+    echo "$mode $corner"
   done
-done
-wait
+done | xargs -n 2 -P "$jobs" sh scripts/clock_report.sh
 
 # every session must close with its own count
 failed=0

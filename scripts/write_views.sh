@@ -1,5 +1,5 @@
-#!/bin/bash
-# usage: [VIEWS_ODB=FILE] [VIEWS_GDS=FILE] [VIEWS_OUT=DIR] [VIEWS_JOBS=N] scripts/write_views.sh
+#!/bin/sh
+# usage: [VIEWS_ODB=FILE] [VIEWS_GDS=FILE] [VIEWS_OUT=DIR] [VIEWS_JOBS=N] sh scripts/write_views.sh
 # Writes the hand-off views from the final database, one openroad session
 # for each step, mode and corner, and fails on any view that is missing.
 set -u
@@ -15,51 +15,46 @@ jobs=${VIEWS_JOBS:-4}
 out=$VIEWS_OUT
 logs=$out/logs
 
+# one session, as started below
+if [ "${1:-}" = "--session" ]; then
+  name=$2
+  shift 2
+  env "$@" openroad -exit -no_splash -threads 1 scripts/write_views.tcl >"$logs/$name.log" 2>&1 ||
+    echo "FAIL  session $name, see $logs/$name.log"
+  exit 0
+fi
+
 if [ ! -f "$VIEWS_ODB" ]; then
   echo "FAIL  views: missing database $VIEWS_ODB"
   exit 1
 fi
-rm -rf "$logs" "$out/spef" "$out/sdc" "$out/lib" "$out/$design".*  "$out/${design}"_*
+rm -rf "$logs" "$out/spef" "$out/sdc" "$out/lib" "$out/$design".* "$out/$design"_*
 mkdir -p "$logs"
 
-step() {
-  local name=$1
-  shift
-  env "$@" openroad -exit -no_splash -threads 1 scripts/write_views.tcl >"$logs/$name.log" 2>&1 ||
-    echo "FAIL  session $name, see $logs/$name.log"
-}
-
-# at most VIEWS_JOBS sessions at a time
-start() {
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-    wait -n
-  done
-  step "$@" &
-}
-
+# sessions, at most VIEWS_JOBS at a time
 started=$(date +%s)
 {
   # layout views and parasitics first, since the models read the SPEF
-  start layout VIEWS_STEP=layout
-  for corner in $corners; do
-    start "spef_$corner" VIEWS_STEP=spef VIEWS_CORNER=$corner
-  done
-  wait
+  {
+    echo "layout VIEWS_STEP=layout"
+    for corner in $corners; do
+      echo "spef_$corner VIEWS_STEP=spef VIEWS_CORNER=$corner"
+    done
+  } | xargs -L 1 -P "$jobs" sh scripts/write_views.sh --session
 
   for mode in $modes; do
     for corner in $corners; do
-      start "model_${mode}_$corner" VIEWS_STEP=model VIEWS_MODE=$mode VIEWS_CORNER=$corner
+      echo "model_${mode}_$corner VIEWS_STEP=model VIEWS_MODE=$mode VIEWS_CORNER=$corner"
     done
-    start "sdc_$mode" VIEWS_STEP=sdc VIEWS_MODE=$mode
-  done
-  wait
-} >"$logs/sessions.txt"
+    echo "sdc_$mode VIEWS_STEP=sdc VIEWS_MODE=$mode"
+  done | xargs -L 1 -P "$jobs" sh scripts/write_views.sh --session
 
-if [ -f "$gds" ]; then
-  cp "$gds" "$out/$design.gds"
-else
-  echo "FAIL  no GDS at $gds" >>"$logs/sessions.txt"
-fi
+  if [ -f "$gds" ]; then
+    cp "$gds" "$out/$design.gds"
+  else
+    echo "FAIL  no GDS at $gds"
+  fi
+} >"$logs/sessions.txt"
 
 # every view must be there
 expected="$design.gds $design.lef $design.v ${design}_logic.v ${design}_pins.csv"
