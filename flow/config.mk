@@ -79,4 +79,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 
 # routing and finishing
+# The global router may end with a little overflow, which detailed routing
+# clears; without this it disables the clock trees' spacing rules one net at a
+# time and routes again, 12 minutes a round.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is mode full at the slow corner unless the row says
+otherwise, as the flow's own report gives it; only a signoff run gives extracted figures. Area is standard-cell area
+without fill.
+
+==================  =======  =====================  ======  ========  ========  ========  =====  ==========
+run                 commit   stage reached          WNS ns  TNS ns    hold ns   overflow  DRC    area mm2
+==================  =======  =====================  ======  ========  ========  ========  =====  ==========
+placement-1         ac0862d  global placement       -1.01   -104      met       14,437    n/a    0.605
+global-route-1      ac0862d  trial global route     n/a     n/a       n/a       393       n/a    0.605
+clock-tree-1        ac0862d  clock tree, repaired   -0.713  -2.8      met       n/a       n/a    0.62
+clock-tree-2        afd3609  clock tree, repaired   +0.011  0.0       -0.526    n/a       n/a    0.64
+clock-tree-3        da1825e  clock tree, repaired   -0.208  -1.5      -0.017    n/a       n/a    0.64
+==================  =======  =====================  ======  ========  ========  ========  =====  ==========
+
+Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst.
