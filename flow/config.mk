@@ -72,7 +72,7 @@ export SKIP_REPORT_METRICS = 1
 # Liberty's fanout limit of 8 binds the tree too. Buffers 250 um apart gave
 # 0.6 ns less insertion delay than 100 um on the first tree run.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
-	-sink_clustering_size 8 -clk_nets {clk_core clk_cfg clk_fab_tree}
+	-sink_clustering_size 8 -apply_ndr none -clk_nets {clk_core clk_cfg clk_fab_tree}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -80,7 +80,8 @@ export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 
 # routing and finishing
 # The global router may end with a little overflow, which detailed routing
-# clears; without this it disables the clock trees' spacing rules one net at a
-# time and routes again, 12 minutes a round.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# clears. With overflow left it also drops the clock trees' spacing rules one
+# net at a time and routes again, 12 minutes a round, so the trees are built
+# without those rules.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
