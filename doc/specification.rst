@@ -1037,6 +1037,16 @@ fanout limit of the kit's Liberty. On the first tree run, buffers 250 um apart g
 100 um. The SRAM clock pins form their own branch (see SRAM timing and the early SRAM clock). While the tree is built
 the registers and the cells that hang on a tree lose their dont_touch mark, and they get it back afterwards.
 
+A fixed sg13g2_buf_16 beside the core test multiplexer drives the core trunk. Without it the tree builder moved the
+root buffer to the middle of the sinks and left the small multiplexer driving 0.13 pF over 700 um, which cost about
+0.25 ns of insertion delay. The trees carry no spacing rule, because with overflow left the global router drops those
+rules one net at a time and routes again, about 12 minutes a round.
+
+The core tree is ten buffer levels deep, one for each halving of about 770 leaf clusters, at about 0.14 ns a level at
+the slow corner. With the 0.3 ns path from the clock ports through the switch and the multiplexer, the latest register
+arrival on the placement estimate is 2.86 ns, above the 2.7 ns target. The clk_cfg tree starts at its gate beside the
+clock pins, so its registers in the west region arrive later still. Both remain open items.
+
 After the tree the constraints are read again, so that the port budgets count from the mean arrival of the built
 tree, and timing is repaired at the slow and fast corners.
 
