@@ -13,6 +13,7 @@ global-route-1      ac0862d  trial global route     n/a     n/a       n/a       
 clock-tree-1        ac0862d  clock tree, repaired   -0.713  -2.8      met       n/a       n/a    0.62
 clock-tree-2        afd3609  clock tree, repaired   +0.011  0.0       -0.526    n/a       n/a    0.64
 clock-tree-3        da1825e  clock tree, repaired   -0.208  -1.5      -0.017    n/a       n/a    0.64
+global-route-2      da1825e  global route           n/a     n/a       n/a       4,178     n/a    0.64
 ==================  =======  =====================  ======  ========  ========  ========  =====  ==========
 
-Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst.
+Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst.
