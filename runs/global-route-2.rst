@@ -25,3 +25,13 @@ against 393 on the placement of global-route-1 with 30 iterations and no clock t
 vertical, on Metal4 and TopMetal1, in the band level with the middle pair of macro rows, where vertical wires can pass
 only beside the macros, in the spine or on TopMetal1 over them. Detailed routing was not reached in this session, so
 whether it clears this overflow is not known.
+
+After that route the flow repaired the design on global-route parasitics::
+
+    [INFO RSZ-0034] Found 330 slew violations.
+    [INFO RSZ-0036] Found 436 capacitance violations.
+    [INFO RSZ-0039] Resized 196 instances.
+    [INFO RSZ-0038] Inserted 630 buffers in 618 nets.
+
+The incremental global route that follows this repair had run for more than 20 minutes without finishing when the
+session stopped, so no timing after global routing and no detailed routing were reached.
