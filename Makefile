@@ -4,7 +4,7 @@ JOBS ?= 8
 config := signoff/crocus_dre.toml
 results := build/flow/results/ihp-sg13g2/crocus_dre/base
 
-.PHONY: ci function place early floorplan model flow views signoff clean
+.PHONY: ci function place early floorplan model flow views sources signoff clean
 
 # continuous integration
 ci: function early floorplan
@@ -33,6 +33,10 @@ flow:
 	sh scripts/freshness.sh prepare
 	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
 	sh scripts/freshness.sh record
+
+# feed points of the chip's straps, from the floorplan's grid
+sources:
+	FLOORPLAN_ODB=$(results)/2_floorplan.odb openroad -exit -no_splash scripts/power_sources.tcl
 
 # hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, pin order
 views: flow
