@@ -62,6 +62,11 @@ export IO_PLACER_V = Metal2
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fixed_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+# Repair at placement leaves room for the longer routed wires, so that the
+# repair after global routing, whose incremental routes are slow here, has
+# little left to do.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export HOLD_SLACK_MARGIN = 0.05
 
 # test_mode selects the clocks ahead of the port budgets' reference pins,
@@ -83,5 +88,8 @@ export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 # clears. With overflow left it also drops the clock trees' spacing rules one
 # net at a time and routes again, 12 minutes a round, so the trees are built
 # without those rules.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# last setup and hold misses, repaired on the routed wires
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl

@@ -29,6 +29,14 @@ foreach cell $kept {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
+# The clk_cfg gate's enable also feeds the toggle and the cfg_phase port. The
+# gate gets a buffer of its own on that net, so that repair can still buffer
+# the rest of it.
+set buffer [insert_buffer -load_pins [get_pins u_cfg_gate.gate/GATE] -buffer_cell sg13g2_buf_2 \
+  -buffer_name cfg_enable_buffer]
+[[ord::get_db_block] findInst [get_full_name $buffer]] rename cfg_enable_buffer
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+
 # test muxes, clk_cfg gate and forwarded clock buffer
 set_dont_touch [get_cells {u_core_mux.mux u_fab_mux.mux u_cfg_gate.gate u_core_out.buffer}]
 

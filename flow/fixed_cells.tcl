@@ -78,7 +78,7 @@ proc by_name {pattern} {
 set clock_cells {}
 foreach name {u_switch.full_inv0 u_switch.full_inv1 u_switch.full_nand u_switch.out_nand
               u_switch.hold_nand u_switch.hold_inv1 u_switch.hold_inv0
-              u_core_mux.mux u_fab_mux.mux u_core_out.buffer u_cfg_gate.gate} {
+              u_core_mux.mux u_fab_mux.mux u_core_out.buffer cfg_enable_buffer u_cfg_gate.gate} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 21 "Clock cell $name is missing."

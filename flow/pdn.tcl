@@ -54,14 +54,17 @@ foreach inst [$block getInsts] {
   }
 }
 set spine [expr {($spine_west + $spine_east) / 2}]
-set top_offset [expr {fmod($spine - $core_x - ($top_width + $top_spacing) / 2, $pitch)}]
+# Every TopMetal1 track over the macros is needed for north-south signals, so
+# the TopMetal1 pairs stand twice as far apart as the Metal5 stripes.
+set top_pitch [expr {2 * $pitch}]
+set top_offset [expr {fmod($spine - $core_x - ($top_width + $top_spacing) / 2, $top_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing [expr {2 * $row_height - 2.0}] \
   -pitch $pitch -offset [expr {4.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
-  -pitch $pitch -offset $top_offset
+  -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

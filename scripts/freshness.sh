@@ -21,8 +21,8 @@ inputs_synth="rtl/*.v flow/config.mk flow/synth*.tcl flow/sdc/*"
 inputs_floorplan="flow/dont_touch.tcl flow/floorplan*.tcl flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_replace.tcl flow/pins.tcl"
 inputs_place="flow/fixed_cells.tcl flow/scan_stitch.tcl flow/place*.tcl"
 inputs_cts="flow/cts*.tcl"
-inputs_route="flow/global_route.tcl flow/route*.tcl flow/antenna*.tcl"
-inputs_finish="flow/final*.tcl flow/eco*.tcl"
+inputs_route="flow/global_route.tcl flow/route*.tcl flow/antenna*.tcl flow/eco.tcl"
+inputs_finish="flow/final*.tcl"
 
 stage_hash() {
     upstream=$1
