@@ -103,7 +103,7 @@ Power
 =====
 
 The block's supply pins are TopMetal1 stripes running north-south over the whole core height. They are 3.2 um wide
-and come in VDD and VSS pairs, 4.0 um apart, at a pitch of 75.6 um. The SRAM array supply is joined to VDD inside the
+and come in VDD and VSS pairs, 4.0 um apart, at a pitch of 151.2 um. The SRAM array supply is joined to VDD inside the
 block. The block uses no TopMetal2.
 
 The chip is assumed to run TopMetal2 straps east-west over the block at a pitch of 100 um. The crossings of those

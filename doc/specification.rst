@@ -1184,7 +1184,8 @@ Metal1 rails 0.44 um wide follow the standard cell rows. Metal5 stripes 2 um wid
 the macros too, in VDD and VSS pairs at a pitch of 75.6 um (20 rows). Each lies between two rails, where it blocks
 none of the rails' via stacks. Over the macros they join the macros' Metal4 VDD!, VDDARRAY! and VSS! pins.
 VDDARRAY! is joined to VDD. TopMetal1 stripes 3.2 um wide run north-south in VDD and VSS pairs, 4.0 um apart, at a
-pitch of 75.6 um, and one pair runs up the middle of the spine. Pairs are used because the rows in the spine are too
+pitch of 151.2 um (40 rows), and one pair runs up the middle of the spine. The wider pitch leaves TopMetal1 tracks
+for the north-south signals that cross the middle pair of macro rows. Pairs are used because the rows in the spine are too
 short to reach two stripes 37.8 um apart. The Metal1 rails and the Metal5 stripes join the TopMetal1 stripes through
 via stacks where they cross, and the TopMetal1 stripes are the block's supply pins. TopMetal2 is left to the chip.
 
@@ -1193,8 +1194,9 @@ TopMetal1 supply pins are the feed points, and the static drop is measured from 
 workload. The limit is 3% of the 1.2 V supply on each rail, that is 36 mV on VDD and 36 mV on VSS. It covers the
 block's grid only, because the chip's own drop down to the feed points adds to it.
 
-The block draws about 100 mW (estimate), or about 85 mA. With a TopMetal1 pair every 75.6 um, a Metal1 rail
-(0.44 um at 0.135 ohm per square) carries about 0.2 uA per um and drops well under 1 mV between two stripes, and a
+The block draws about 100 mW (estimate), or about 85 mA. With a TopMetal1 pair every 151.2 um, a Metal1 rail
+(0.44 um at 0.135 ohm per square) carries about 0.2 uA per um and drops a few millivolts at most between two
+stripes, and a
 TopMetal1 stripe drops less than that between two feed points. The drop is therefore set by the via stacks and by the
 current peaks in the slice corridors, and it is expected to stay well under the limit.
 
@@ -1203,10 +1205,12 @@ Routing
 =======
 
 Signals are routed on Metal2 to TopMetal1, and TopMetal2 is left to the chip. North-south wires can cross the
-middle pair of macro rows only in the west and east regions, in the spine, or on TopMetal1 over the macros, so every
-track there is needed. The global router therefore derates its layers only lightly: Metal2, which carries most of
-the pin access, by 0.20, Metal3 by 0.15, and Metal4 to TopMetal1 by 0.05. On the same placement, derating of 0.45,
-0.35 and 0.10 left 14,437 overflow after global routing, and these values left 393.
+middle pair of macro rows only in the west and east regions, in the spine, on TopMetal1 over the macros, or on
+Metal4 between the macros' own Metal4 straps, so every track there is needed. The global router derates Metal2,
+which carries most of the pin access, by 0.20 and Metal3 by 0.15, and leaves Metal4 to TopMetal1 whole. On one
+placement, derating of 0.45, 0.35 and 0.10 left 14,437 overflow after global routing, and 0.20, 0.15 and 0.05 left
+393. A lower placement density makes the band worse, because the west and east regions grow taller and more of their
+nets cross the wall (run record "Placement density against the overflow band").
 
 
 Scan
