@@ -514,16 +514,22 @@ The output stage is built from kit cells with fixed instance names, kept dont_to
 ==============================  ===============  ===============================================
 Instance                        Cell             Function
 ==============================  ===============  ===============================================
-``full_inv0``, ``full_inv1``    sg13g2_inv_2     clk_full through two inversions
+``full_inv0``                   sg13g2_inv_2     clk_full inverted
+``full_inv1``                   sg13g2_inv_4     clk_full delayed
 ``full_nand``                   sg13g2_nand2_2   clk_full gated by the full enable, inverted
-``hold_inv0``, ``hold_inv1``    sg13g2_inv_2     clk_hold through two inversions
+``hold_inv0``                   sg13g2_inv_2     clk_hold inverted
+``hold_inv1``                   sg13g2_inv_4     clk_hold delayed
 ``hold_nand``                   sg13g2_nand2_2   clk_hold gated by the hold enable, inverted
-``out_nand``                    sg13g2_nand2_2   switch output
+``out_nand``                    sg13g2_nand2_1   switch output, full side on input B
 ==============================  ===============  ===============================================
 
 Half a clk_full period is 4.255 ns, and no pulse of the switched clock may be shorter than 4.25 ns. This leaves 5 ps
-for duty-cycle distortion on the whole path from the port to the switch output. Both clock paths therefore have the
-same cells with the same loads, and the stages are sized for that limit at every corner.
+for duty-cycle distortion on the whole path from the port to the switch output. The port driver rises about 5 ps
+slower than it falls, and a NAND falls slower than it rises, which with equal cells took about 16 ps from the high
+phase. The larger second inverter and the small output NAND, with the full side on its slower input, give that back:
+static timing of the placed stage leaves about 1 ps of distortion at each corner, and the netlist simulation with
+delays from placement gives shortest phases of 4.253 ns or more at slow, typical and fast. The hold side uses the
+same cells.
 
 The enable registers drive their NANDs directly. An enable changes one clock-to-output delay after the falling edge of
 its clock, which must be later than the same falling edge reaches the NAND through the two inverters. The clock gating

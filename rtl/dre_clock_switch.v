@@ -102,11 +102,14 @@ module dre_clock_switch (
   end
 
   // output gating
-  // Both clock paths are two inverters and two NANDs of the same sizes with
-  // the same loads, so that neither phase of clk_full loses more than a few
-  // picoseconds. The enable registers sit on the port nets and change one
-  // clock-to-output delay after the falling edge, later than the clock at
-  // the first NAND, which the clock gating check on that NAND covers.
+  // the port driver rises slower than it falls and the first nand falls
+  // slower than it rises, which would take about 16 ps from the high phase of
+  // clk_full. a larger second inverter and a small output nand, with the full
+  // side on its slower b input, give that back to within 2 ps at every
+  // corner. the hold side uses the same cells.
+  // the enable registers sit on the port nets and change one clock-to-output
+  // delay after the falling edge, later than the clock at the first nand,
+  // which the clock gating check on that nand covers.
   wire full_clk_n;
   wire full_clk_delayed;
   wire full_gated_n;
@@ -119,7 +122,7 @@ module dre_clock_switch (
     .Y (full_clk_n)
   );
 
-  sg13g2_inv_2 full_inv1 (
+  sg13g2_inv_4 full_inv1 (
     .A (full_clk_n),
     .Y (full_clk_delayed)
   );
@@ -135,7 +138,7 @@ module dre_clock_switch (
     .Y (hold_clk_n)
   );
 
-  sg13g2_inv_2 hold_inv1 (
+  sg13g2_inv_4 hold_inv1 (
     .A (hold_clk_n),
     .Y (hold_clk_delayed)
   );
@@ -146,9 +149,9 @@ module dre_clock_switch (
     .Y (hold_gated_n)
   );
 
-  sg13g2_nand2_2 out_nand (
-    .A (full_gated_n),
-    .B (hold_gated_n),
+  sg13g2_nand2_1 out_nand (
+    .A (hold_gated_n),
+    .B (full_gated_n),
     .Y (clk_out)
   );
 
