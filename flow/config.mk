@@ -74,10 +74,13 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree too. Buffers 250 um apart gave
-# 0.6 ns less insertion delay than 100 um on the first tree run.
+# Liberty's fanout limit of 8 binds the tree too. The tree's branch points
+# fall on the SRAM macros, and moving them around the macros bent the tree
+# (1.0 ns of skew, 3.1 ns of insertion delay), so the tree is built over the
+# macros and detailed placement moves the few covered buffers aside.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
-	-sink_clustering_size 8 -apply_ndr none -clk_nets {clk_core clk_cfg clk_fab_tree}
+	-sink_clustering_size 8 -sink_clustering_max_diameter 100 -clustering_exponent 2 \
+	-wire_unit 25 -apply_ndr none -no_obstruction_aware -clk_nets {clk_core clk_cfg clk_fab_tree}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
