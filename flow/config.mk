@@ -94,5 +94,7 @@ export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# last setup and hold misses, repaired on the routed wires
+# slew, capacitance, setup and hold repaired on the extracted routed wires
+# in place of global-route estimates
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl

@@ -1,7 +1,9 @@
-# timing ECO on the routed database
-# Runs after detailed routing. Slack is read from wires extracted at both
-# corners; where setup or hold is still missed, timing is repaired in place,
-# the touched nets are routed again, and slack is read once more.
+# repair on the routed database
+# The repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR): its
+# incremental routes took over 40 minutes here, and global-route parasitics
+# read setup about 0.6 ns worse than extracted wires. Slew, capacitance,
+# setup and hold are repaired here instead, on wires extracted after detailed
+# routing, and only the touched nets are routed again.
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -18,40 +20,36 @@ proc eco_extract {label} {
   file delete -force $::env(DESIGN_NAME).totCap
 }
 
-proc eco_slack {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label \
-    $setup [sta::total_negative_slack_cmd max] $hold]
-  return [list $setup $hold]
+proc eco_report {label} {
+  puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+    $label [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 eco_extract routed
-lassign [eco_slack routed] setup hold
+eco_report routed
 
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to repair"
-  return
-}
-
-# repair on the extracted wires
+# repair
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
+repair_design_helper
+repair_timing -setup_margin 0.03 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
 global_route -end_incremental
+puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
 # The router finds the changed nets by their guides.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
 }
 
 eco_extract repaired
-eco_slack repaired
+eco_report repaired
