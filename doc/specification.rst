@@ -1039,19 +1039,31 @@ One tree behind the switch serves both rates. The trees are built below the cloc
 multiplexers, whose matched cells stay as they are, from three roots: the output of the core test multiplexer (core
 tree), the output of the clk_cfg gate (clk_cfg tree) and the output of the fabric test multiplexer (fabric tree). The
 tree builder inserts buffers 250 um apart on long wires and clusters the sinks in groups of 8, which is also the
-fanout limit of the kit's Liberty. On the first tree run, buffers 250 um apart gave 0.6 ns less insertion delay than
-100 um. The SRAM clock pins form their own branch (see SRAM timing and the early SRAM clock). While the tree is built
-the registers and the cells that hang on a tree lose their dont_touch mark, and they get it back afterwards.
+fanout limit of the kit's Liberty, no more than 100 um across. The SRAM clock pins form their own branch (see SRAM
+timing and the early SRAM clock). While the tree is built the registers and the cells that hang on a tree lose their
+dont_touch mark, and they get it back afterwards.
 
 A fixed sg13g2_buf_16 beside the core test multiplexer drives the core trunk. Without it the tree builder moved the
 root buffer to the middle of the sinks and left the small multiplexer driving 0.13 pF over 700 um, which cost about
 0.25 ns of insertion delay. The trees carry no spacing rule, because with overflow left the global router drops those
 rules one net at a time and routes again, about 12 minutes a round.
 
-The core tree is ten buffer levels deep, one for each halving of about 770 leaf clusters, at about 0.14 ns a level at
-the slow corner. With the 0.3 ns path from the clock ports through the switch and the multiplexer, the latest register
-arrival on the placement estimate is 2.86 ns, above the 2.7 ns target. The clk_cfg tree starts at its gate beside the
-clock pins, so its registers in the west region arrive later still. Both remain open items.
+The tree builder lays an H-tree over the whole core, and most of its branch points fall on the SRAM macros. Moving
+them around the macros bent the tree into level-7 nets up to 1,470 um long, with clock slews above 1 ns, 3.1 ns of
+insertion delay and 1.0 ns of skew. The tree is therefore built over the macros, and detailed placement moves the few
+buffers that land on a macro to the nearest row. On the placement estimate this gives 2.58 ns of insertion delay and
+0.36 ns of skew at the slow corner. The builder's wire unit is set to 25 um; values of 20 to 30 um gave the same tree,
+and about 0.05 ns of the insertion delay depends on where that rounding puts buffers beside the macros, so a change of
+floorplan must be measured again.
+
+The tree builder balances each tree on its own. Left so, the clk_cfg gate hung at the end of the SRAM branch and its
+registers arrived about 1.2 ns after the core registers, and the fabric tree was about 1.2 ns shorter than the core
+tree, which put the fabric registers early against the clk_scan mean in shift mode. A balancing step after the tree
+moves the gate's clock input onto the core trunk beside the root buffer, puts a strong buffer after the gate and
+after the fabric multiplexer, and adds delay cells ahead of each of the two trees until its register mean lies within
+half a delay cell of the core register mean. The means are read from the late arrivals at the slow corner, because
+with both corners loaded OpenSTA gives a generated clock's early and fast latencies from the slow corner's source
+path.
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival of the built
 tree, and timing is repaired at the slow and fast corners.
@@ -1064,7 +1076,7 @@ Item                                              Target
 insertion delay, core tree, both rates            at most 2.7 ns
 skew over core and clk_cfg registers              at most 0.6 ns
 skew over the fabric stages                       at most 0.5 ns
-SRAM clock pins ahead of the register mean        about 0.8 ns planned, 1.4 to 1.7 ns built
+SRAM clock pins ahead of the register mean        about 0.8 ns planned, about 1.0 ns built
 port registers from the mean arrival              within 0.5 ns
 ================================================  ==========================================
 
