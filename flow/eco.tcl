@@ -35,6 +35,77 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# synchronizer stages on different clock leaves
+# The net between two synchronizer stages is kept as it is, so hold repair
+# cannot pad it. Where the stages hang on different leaves of the tree, the
+# first stage moves to the second stage's leaf and a register from that leaf
+# takes its place, which keeps every leaf's fanout.
+set block [ord::get_db_block]
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match *stage1* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+    lappend stages $inst
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      lappend stages [$iterm getInst]
+    }
+  }
+}
+set swapped 0
+foreach first [$block getInsts] {
+  if {![string match *stage1* [$first getName]] || ![[$first getMaster] isSequential] ||
+      [$first findITerm Q] eq "NULL" || [$first findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set second [[lindex $loads 0] getInst]
+  set first_clock [$first findITerm CLK]
+  set second_clock [$second findITerm CLK]
+  if {$second_clock eq "NULL"} {
+    continue
+  }
+  set first_leaf [$first_clock getNet]
+  set second_leaf [$second_clock getNet]
+  if {$first_leaf eq $second_leaf} {
+    continue
+  }
+  set partner ""
+  foreach iterm [$second_leaf getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] &&
+        [lsearch -exact $stages $inst] < 0 && ![$inst isDoNotTouch]} {
+      set partner $iterm
+      break
+    }
+  }
+  if {$partner eq ""} {
+    puts "eco: no register to trade on the leaf of [$second getName]"
+    continue
+  }
+  set kept [$first isDoNotTouch]
+  $first setDoNotTouch 0
+  $first_clock disconnect
+  $partner disconnect
+  $first_clock connect $second_leaf
+  $partner connect $first_leaf
+  $first setDoNotTouch $kept
+  foreach net [list $first_leaf $second_leaf] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [$first getName] moved to the clock leaf of [$second getName], [[$partner getInst] getName] to [$first_leaf getName]"
+  incr swapped
+}
+puts "eco: $swapped synchronizer stages moved"
 repair_design_helper
 repair_timing -setup_margin 0.03 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
