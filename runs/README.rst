@@ -14,6 +14,10 @@ clock-tree-1        ac0862d  clock tree, repaired   -0.713  -2.8      met       
 clock-tree-2        afd3609  clock tree, repaired   +0.011  0.0       -0.526    n/a       n/a    0.64
 clock-tree-3        da1825e  clock tree, repaired   -0.208  -1.5      -0.017    n/a       n/a    0.64
 global-route-2      da1825e  global route           n/a     n/a       n/a       4,178     n/a    0.64
+density-45          2085ebe  global route           n/a     n/a       n/a       13,237    n/a    n/a
+density-75          2085ebe  global route           n/a     n/a       n/a       4,912     n/a    n/a
+global-route-4      9e45b30  global route           -0.037  n/a       +0.010    54        n/a    n/a
 ==================  =======  =====================  ======  ========  ========  ========  =====  ==========
 
-Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst.
+Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst,
+global-route-3.rst (density-45, density-75), global-route-4.rst.
