@@ -91,7 +91,8 @@ export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 # clears. With overflow left it also drops the clock trees' spacing rules one
 # net at a time and routes again, 12 minutes a round, so the trees are built
 # without those rules.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # slew, capacitance, setup and hold repaired on the extracted routed wires

@@ -18,10 +18,10 @@ last_cts=4_cts.odb
 last_route=5_route.odb
 last_finish=6_final.odb
 inputs_synth="rtl/*.v flow/config.mk flow/synth*.tcl flow/sdc/*"
-inputs_floorplan="flow/dont_touch.tcl flow/floorplan*.tcl flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_replace.tcl flow/pins.tcl"
+inputs_floorplan="flow/dont_touch.tcl flow/floorplan*.tcl flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_replace.tcl flow/pins.tcl flow/global_route.tcl"
 inputs_place="flow/fixed_cells.tcl flow/scan_stitch.tcl flow/place*.tcl"
 inputs_cts="flow/cts*.tcl"
-inputs_route="flow/global_route.tcl flow/route*.tcl flow/antenna*.tcl flow/eco.tcl"
+inputs_route="flow/global_route_pre.tcl flow/route*.tcl flow/antenna*.tcl flow/eco.tcl"
 inputs_finish="flow/final*.tcl"
 
 stage_hash() {
