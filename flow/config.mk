@@ -91,6 +91,11 @@ export FLOW_SDC = $(FLOW_DIR)/sdc/full.sdc
 # clears. With overflow left it also drops the clock trees' spacing rules one
 # net at a time and routes again, 12 minutes a round, so the trees are built
 # without those rules.
+# Antennas are repaired on the detailed routes. At global routing 996 diodes
+# went in, and the incremental route that follows them was still running
+# after 17 minutes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
