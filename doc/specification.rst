@@ -1228,7 +1228,23 @@ Metal4 between the macros' own Metal4 straps, so every track there is needed. Th
 which carries most of the pin access, by 0.20 and Metal3 by 0.15, and leaves Metal4 to TopMetal1 whole. On one
 placement, derating of 0.45, 0.35 and 0.10 left 14,437 overflow after global routing, and 0.20, 0.15 and 0.05 left
 393. A lower placement density makes the band worse, because the west and east regions grow taller and more of their
-nets cross the wall (run record "Placement density against the overflow band").
+nets cross the wall (run record "Placement density against the overflow band"). With the TopMetal1 pairs at
+151.2 um, 15 rounds of global routing leave a few tens of overflow, which detailed routing clears, so the incremental
+routes that end the global routing stage allow that overflow too.
+
+Every incremental global route with overflow left costs many minutes here, so nothing is repaired between global
+and detailed routing. Antennas are repaired on the detailed routes, in up to three rounds of diodes and rerouting.
+The repair of slew, capacitance, setup and hold follows on the routed database (see Repair on the routed database).
+
+Repair on the routed database
+-----------------------------
+
+After detailed routing the wires are extracted at both corners, and the flow reports slack and electrical
+violations. Synchronizer stages whose two flip-flops hang on different leaves of the tree are moved onto one leaf,
+because the net between them is kept and hold repair cannot pad it: the first stage takes the second stage's leaf,
+and a register from that leaf takes the first stage's, so every leaf keeps its fanout. Slew and capacitance are
+then repaired, setup with a margin of 0.03 ns and hold with 0.05 ns, the cells are legalized, the touched nets are
+routed again, antennas are repaired once more, and the wires are extracted and reported again.
 
 
 Scan
