@@ -109,7 +109,9 @@ puts "eco: $swapped synchronizer stages moved"
 repair_design_helper
 repair_timing -setup_margin 0.03 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
-global_route -end_incremental -allow_congestion
+# An incremental route runs 50 rounds against the overflow left unless told
+# otherwise, which took over 17 minutes here.
+global_route -end_incremental -allow_congestion -congestion_iterations 3
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
 # The router finds the changed nets by their guides.
