@@ -23,10 +23,16 @@ proc row_at {y} {
 }
 
 # Places the instances row by row, west to east, in a box that starts at
-# (x, y) and is width wide, going north (step 1) or south (step -1).
+# (x, y) and is width wide, going north (step 1) or south (step -1). The gap
+# between two cells is the placement padding on both sides, at least a site.
 proc place_block {insts x y width step} {
   set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set site_width [$site getWidth]
+  set padding 0
+  if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne ""} {
+    set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  set gap [expr {max(1, 2 * $padding) * $site_width}]
   set row_height [$site getHeight]
   set x [expr {($x / $site_width) * $site_width}]
   set cursor $x
@@ -43,7 +49,7 @@ proc place_block {insts x y width step} {
     $inst setOrient [$row getOrient]
     $inst setLocation $cursor $y
     $inst setPlacementStatus FIRM
-    set cursor [expr {$cursor + $inst_width + $site_width}]
+    set cursor [expr {$cursor + $inst_width + $gap}]
   }
 }
 
