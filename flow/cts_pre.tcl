@@ -37,7 +37,15 @@ foreach iterm [$source getITerms] {
 set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_core_root_buffer]
 [$root findITerm A] connect $source
 [$root findITerm X] connect $trunk
+# The row of clock cells beside the mux is full, so the buffer goes on the
+# row above it; beside the mux it lay on u_fab_mux.mux.
 lassign [$mux getLocation] mux_x mux_y
-$root setLocation [expr {$mux_x + [[$mux getMaster] getWidth] + 480}] $mux_y
+set root_y [expr {$mux_y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $root_y} {
+    $root setOrient [$row getOrient]
+  }
+}
+$root setLocation $mux_x $root_y
 $root setPlacementStatus FIRM
 global_connect
