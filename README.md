@@ -8,16 +8,18 @@ of about 40,000 placed cells.
 
 ![layout](runs/layout.png)
 
-Placement with the clock tree built (run clock-tree-3, commit da1825e), written by scripts/layout_picture.tcl: the
-eight SRAMs in two columns with the slices in the two corridors, the host-side units in the west region, the completion
-front in the east region, fabric stage 1 under the north pins, and stage 2 with the clock cells above the south pins.
+The first routed layout (run signoff-1, flow of commit 5fc39ac), written by scripts/layout_picture.tcl without fill:
+the eight SRAMs in two columns, Metal5 (red) running east-west over them and TopMetal1 (blue) north-south, the
+host-side units in the west region, the completion front in the east region, fabric stage 1 under the north pins and
+stage 2 with the clock cells above the south pins. Its detailed routing is unfinished.
 
 The design is **not signed off**. The function (bench, coverage, mutants), the constraints (signoff's early run) and
-the flow through placement pass in CI. The whole flow reaches detailed routing, which did not converge: after two
-iterations the router still had about 98,000 violations, mostly Metal2 shorts in the cell-dense west region
-(runs/detailed-route-1.rst). No clean GDS exists yet, so the whole signoff run in every mode has not passed; what it
-gave on the unfinished layout, if it ran, is in runs/. The block is flat, the only level, so signoff's own timing is
-the flat timing and no separate script is needed for it.
+the flow through placement pass in CI. The whole flow reaches detailed routing, which does not converge on this
+floorplan: after two iterations the router still had about 98,000 violations, most of them where signal wires meet
+the supply via stacks under the TopMetal1 stripes in the cell-dense west region (runs/detailed-route-1.rst). A first
+whole signoff run on that unfinished layout passes 20 checks and fails routing, LVS, antenna, electrical, slack and
+placement (runs/signoff-1.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
+separate script is needed for it.
 
 RTL freeze: commit 8e40684. After it, an RTL change needs a reason from a report, a review or a failing test, named in
 its commit message.
@@ -29,23 +31,26 @@ its commit message.
 | cycles per sector, six survivors | at most 224 | 224 | bench workload, 8e40684 |
 | last completion beat to first rebuilt beat | at most 8 cycles | 7 | bench latency, 8e40684 |
 | shortest switched-clock phase, RTL | at least 4.25 ns | 4.255 ns | bench switch, 8e40684 |
-| shortest switched-clock phase, netlist with SDF (placement estimate) | at least 4.25 ns | 4.253 ns slow, 4.253 typ, 4.254 fast | sim_switch on the placed netlist with the resized output stage |
+| shortest switched-clock phase, netlist with SDF | at least 4.25 ns | pass at slow, typical and fast (4.253 ns or more on the placement estimate) | sim_switch on the routed netlist of signoff-1 |
 | switch completion, from the select register | six clk_hold cycles (120 ns) | 81.3 ns | switch unit simulation, be88189 |
 | switch completion, from hold_req | (see specification, Clock switch) | 132.9 ns | bench switch, 8e40684 |
 | utilization at the floorplan | 52% | 52.0% (die 2304 x 1536 um) | floorplan check in CI, 5fc39ac |
 | synthesized cells | at most 90,000 (1.5 x 60,000) | 42,261 | signoff size, 8e40684 |
 | setup, mode full, slow, after the clock tree | no violation | +0.027 ns | detailed-route-1, 5fc39ac |
 | hold after the clock tree | no violation | -0.208 ns (one synchronizer pair, fast) | detailed-route-1, 5fc39ac |
+| setup / hold, extracted, mode full | no violation | -9.430 / -0.705 ns slow, -1.850 / -0.819 typical, +1.774 / -0.808 fast (unfinished routes) | signoff-1 |
 | clock insertion delay | at most 2.7 ns | 2.577 ns (slow, placement estimate) | clock report on detailed-route-1's tree |
 | skew over core and clk_cfg registers | at most 0.6 ns | 0.428 ns (slow, placement estimate) | clock report on detailed-route-1's tree |
 | skew over the fabric stages | at most 0.5 ns | 0.044 ns | clock report on detailed-route-1's tree |
 | port registers from the mean, every mode | within 0.5 ns | pass (87 of 87 items) | clock report on detailed-route-1's tree |
 | global route overflow | none left for detailed routing | 29 | detailed-route-1, 5fc39ac |
-| detailed routing | no violation | about 98,000 after two iterations | detailed-route-1, 5fc39ac |
-| static IR drop per rail | at most 3% | not measured on a routed layout | |
-| DRC, LVS | clean | not run on a clean layout | |
-| equivalence, RTL match, crossings, structure, size | pass | pass | signoff on the clock-tree database, 8e40684 |
-| gate-level bench, 24 runs | pass | pass | signoff gatesim on the clock-tree database of global-route-4 |
+| detailed routing | no violation | 98,208 after two iterations | detailed-route-1, 5fc39ac |
+| placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 45,289 cells, 0.814 mm2 without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58.5% of the core with the macros | signoff-1 layout |
+| static IR drop per rail | at most 3% | 0.28% (3.36 mV VDD, 3.31 mV VSS) at 155 mW | signoff-1 |
+| LVS | clean | 946 shorts (unfinished routes) | signoff-1 |
+| DRC | clean | see signoff/pending | signoff-1 |
+| equivalence, RTL match, crossings, structure, size, grid, macros | pass | pass | signoff-1 |
+| gate-level bench, 24 runs | pass | pass | signoff-1 |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 99.5%, mutants 96.7% and 85%) | signoff --only function |
 | protocol and pipeline models | no violation | pass (484,688 and 1,834,393 states) | make model, 19f8de6 |
 
@@ -79,13 +84,18 @@ review, and runs/ the run table and records.
 
 See signoff/pending and runs/README.rst. In short:
 
-- Detailed routing does not converge on the current placement (about 98,000 violations after two iterations), so the
-  GDS, the hand-off views and a whole signoff run on a clean layout are missing. A placement with one site of padding
-  per cell is the next attempt; the floorplan's middle pair of macro rows, back to back across the block, remains the
-  main cause of the crowding around it.
+- Detailed routing does not converge on the current floorplan (98,208 violations after two iterations, with or
+  without a site of padding per cell), so there is no clean GDS, no clean LVS or DRC and no timing on finished wires.
+  Most violations lie where signal wires meet the supply via stacks from the Metal1 rails to the TopMetal1 stripes;
+  the TopMetal1 tracks also stood at the platform's 2.28 um against the LEF's 3.28 um, which is corrected for the next
+  run (312 overflow after 15 rounds of global routing on the same placement).
+- The flow changes made after the routed layout (TopMetal1 tracks, root buffer row, cell padding) have been run only
+  through global routing or placement.
+- The four-state simulation finds scan_out[2] unknown after reset in the final netlist, and check_floorplan's scan
+  chain items cannot trace through hold buffers on the final database.
 - The SRAM clock pins arrive about 1.0 ns ahead of the register mean against the 0.8 ns planned.
 - A switch completes within six clk_hold cycles of the select register changing (81.3 ns); counted from the hold_req
   edge, which first passes a two-stage synchronizer, the slowest measured was 132.9 ns. The specification states the
   count from the select register.
 - The clock tree's insertion delay has about 0.1 ns of margin and depends on where the tree builder's rounding puts
-  buffers beside the macros; a floorplan change must be measured again.
+  buffers beside the macros.
