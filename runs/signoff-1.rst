@@ -50,8 +50,13 @@ shift  fast      +1.922            -0.808 / -12.7    +2.047            hold -0.2
 Power on the sustained workload is 155 mW, and the static drop from the 225 strap crossings of each rail is 3.36 mV
 on VDD (0.28%) and 3.31 mV on VSS, against 36 mV.
 
-Cause. Most router violations and the LVS shorts lie at x of about 88 to 100 um and 250 um in the west region, where
-signal wires meet the supply via stacks that join the Metal1 rails to the TopMetal1 stripes at every row. The setup
+Cause. Signoff's own router check finds 18,088 markers (Metal2 spacing 8,721, Metal2 shorts 6,630, Metal3 shorts
+909). Binned by 144 x 128 um, about 15,000 of them lie in the west region (x below 432 um) between y = 512 and
+1152 um, spread across its whole width, with 3,392 and 4,105 in the two bins at the west edge between y = 768 and
+1024 um. That is where the output buffer, the sequencer's slot table and the register block stand at 70 to 80% cell
+area. Only 645 markers involve a supply net, and 872 lie within 3 um of a TopMetal1 stripe, so the supply via stacks
+are not the cause. Padding every cell by a site did not lower the count after iteration 0 (120,901), so the west
+region needs fewer cells per area, for example a taller west region or units moved into the empty south-west corner. The setup
 miss at slow (-9.43 ns, u_sequencer.alloc_valid to the completion slot bitmaps) and the slew and capacitance misses
 come from the same unfinished wires: detoured and shorted nets with loads of over 1 pF, which the repair on the routed
 database would have buffered had the routing converged. The hold misses (worst u_slice3.w_p[2] to w2_p[2], -0.82 ns

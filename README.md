@@ -15,8 +15,8 @@ stage 2 with the clock cells above the south pins. Its detailed routing is unfin
 
 The design is **not signed off**. The function (bench, coverage, mutants), the constraints (signoff's early run) and
 the flow through placement pass in CI. The whole flow reaches detailed routing, which does not converge on this
-floorplan: after two iterations the router still had about 98,000 violations, most of them where signal wires meet
-the supply via stacks under the TopMetal1 stripes in the cell-dense west region (runs/detailed-route-1.rst). A first
+floorplan: after two iterations the router still had about 98,000 violations, most of them Metal2 spacing and shorts in
+the cell-dense west region (runs/detailed-route-1.rst). A first
 whole signoff run on that unfinished layout passes 20 checks and fails routing, LVS, antenna, electrical, slack and
 placement (runs/signoff-1.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
 separate script is needed for it.
@@ -86,8 +86,8 @@ See signoff/pending and runs/README.rst. In short:
 
 - Detailed routing does not converge on the current floorplan (98,208 violations after two iterations, with or
   without a site of padding per cell), so there is no clean GDS, no clean LVS or DRC and no timing on finished wires.
-  Most violations lie where signal wires meet the supply via stacks from the Metal1 rails to the TopMetal1 stripes;
-  the TopMetal1 tracks also stood at the platform's 2.28 um against the LEF's 3.28 um, which is corrected for the next
+  Signoff's checker puts 15,000 of its 18,088 markers in the west region between y = 512 and 1152 um, mostly on
+  Metal2, where the output buffer, sequencer and registers sit at 70 to 80% cell area; the TopMetal1 tracks also stood at the platform's 2.28 um against the LEF's 3.28 um, which is corrected for the next
   run (312 overflow after 15 rounds of global routing on the same placement).
 - The flow changes made after the routed layout (TopMetal1 tracks, root buffer row, cell padding) have been run only
   through global routing or placement.
