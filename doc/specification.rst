@@ -1235,8 +1235,8 @@ routes that end the global routing stage allow that overflow too.
 The routing tracks follow the kit's pitches, 0.48 um for vertical and 0.42 um for horizontal layers on Metal1 to
 Metal5, and 3.28 um on TopMetal1, the technology LEF's pitch for wires 1.64 um wide and 1.64 um apart. The first
 detailed route used the platform's 2.28 um TopMetal1 tracks, which overstate TopMetal1's capacity by 41% and gave
-2,287 TopMetal1 spacing violations. Every cell is placed with a site of padding on each side, to leave Metal2 for pin
-access in the west region.
+2,287 TopMetal1 spacing violations. A site of padding on each side of every cell did not lower the detailed router's
+count after its first iteration (120,901 against 115,237), so cells are placed without padding.
 
 Every incremental global route with overflow left costs many minutes here, so nothing is repaired between global
 and detailed routing. Antennas are repaired on the detailed routes, in up to three rounds of diodes and rerouting.

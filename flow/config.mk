@@ -62,11 +62,6 @@ export IO_PLACER_V = Metal2
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fixed_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
-# A site of padding beside every cell leaves Metal2 room for pin access. The
-# first detailed route without it had 98,208 violations after two
-# iterations, mostly Metal2 shorts where the west region held 70 to 80% cells.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Repair at placement leaves room for the longer routed wires, so that the
 # repair after global routing, whose incremental routes are slow here, has
 # little left to do.
