@@ -84,13 +84,13 @@ review, and runs/ the run table and records.
 
 See signoff/pending and runs/README.rst. In short:
 
-- Detailed routing does not converge on the current floorplan (98,208 violations after two iterations, with or
-  without a site of padding per cell), so there is no clean GDS, no clean LVS or DRC and no timing on finished wires.
+- Detailed routing does not converge on the current floorplan (98,208 violations after two iterations; a site of
+  padding per cell did not help), so there is no clean GDS, no clean LVS or DRC and no timing on finished wires.
   Signoff's checker puts 15,000 of its 18,088 markers in the west region between y = 512 and 1152 um, mostly on
   Metal2, where the output buffer, sequencer and registers sit at 70 to 80% cell area; the TopMetal1 tracks also stood at the platform's 2.28 um against the LEF's 3.28 um, which is corrected for the next
   run (312 overflow after 15 rounds of global routing on the same placement).
-- The flow changes made after the routed layout (TopMetal1 tracks, root buffer row, cell padding) have been run only
-  through global routing or placement.
+- The flow changes made after the routed layout (TopMetal1 tracks, root buffer row) have been run only through global
+  routing or placement.
 - The four-state simulation finds scan_out[2] unknown after reset in the final netlist, and check_floorplan's scan
   chain items cannot trace through hold buffers on the final database.
 - The SRAM clock pins arrive about 1.0 ns ahead of the register mean against the 0.8 ns planned.
