@@ -28,8 +28,8 @@ overlap listed below. It is a first look at every check, not a candidate for sig
           fail shorts: 946 shorts
           fail macro/RM_IHPSG13_2P_512x32_c2_bm_bist: 2 faults at the macro's edge
 
-The checks drc, clocks, goals, faults, levels and record had not reported when this record was written; the
-README and signoff/pending say what they gave, if they finished.
+The run was stopped after 65 minutes while the kit's DRC deck was still running on this layout, so drc, clocks,
+goals, faults, levels and record gave no result and no verdict line was printed.
 
 Slack from signoff's extraction, worst and total negative, in ns:
 

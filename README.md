@@ -18,7 +18,7 @@ the flow through placement pass in CI. The whole flow reaches detailed routing, 
 floorplan: after two iterations the router still had about 98,000 violations, most of them Metal2 spacing and shorts in
 the cell-dense west region (runs/detailed-route-1.rst). A first
 whole signoff run on that unfinished layout passes 20 checks and fails routing, LVS, antenna, electrical, slack and
-placement (runs/signoff-1.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
+placement; it was stopped while DRC was still running, so it gave no verdict (runs/signoff-1.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
 separate script is needed for it.
 
 RTL freeze: commit 8e40684. After it, an RTL change needs a reason from a report, a review or a failing test, named in
@@ -48,7 +48,7 @@ its commit message.
 | placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 45,289 cells, 0.814 mm2 without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58.5% of the core with the macros | signoff-1 layout |
 | static IR drop per rail | at most 3% | 0.28% (3.36 mV VDD, 3.31 mV VSS) at 155 mW | signoff-1 |
 | LVS | clean | 946 shorts (unfinished routes) | signoff-1 |
-| DRC | clean | see signoff/pending | signoff-1 |
+| DRC | clean | no count: the deck had not finished after an hour on the unfinished layout | signoff-1 |
 | equivalence, RTL match, crossings, structure, size, grid, macros | pass | pass | signoff-1 |
 | gate-level bench, 24 runs | pass | pass | signoff-1 |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 99.5%, mutants 96.7% and 85%) | signoff --only function |
