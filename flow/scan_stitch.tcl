@@ -96,7 +96,9 @@ proc chain_order {registers} {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $inst $row $along]
     }
-    foreach entry [lsort -real -index 2 [lsort -integer -index 1 $keyed]] {
+    # Band first, then along the band: lsort is stable, so the key applied
+    # last is the primary one.
+    foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
       lappend order [lindex $entry 0]
     }
   }
