@@ -20,10 +20,13 @@ proc eco_extract {label} {
   file delete -force $::env(DESIGN_NAME).totCap
 }
 
+# Fanout is not counted here: sta::max_fanout_violation_count ended the
+# stage with a segmentation fault in CheckFanouts::check on the extracted
+# routed database (OpenROAD 26Q2). repair_design below repairs fanout.
 proc eco_report {label} {
-  puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+  puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance violations" \
     $label [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 eco_extract routed
