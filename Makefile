@@ -29,10 +29,12 @@ clean:
 	rm -rf build/flow build/signoff build/model
 
 # the whole flow to GDS, each stage redone when its inputs' content changes
+# Finished stages are stamped even when a later stage fails, so that the next
+# run starts from the stage that failed.
 flow:
 	sh scripts/freshness.sh prepare
-	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
-	sh scripts/freshness.sh record
+	status=0; $(MAKE) -C flow finish NUM_CORES=$(JOBS) || status=$$?; \
+	sh scripts/freshness.sh record; exit $$status
 
 # feed points of the chip's straps, from the floorplan's grid
 sources:
