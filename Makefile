@@ -44,9 +44,11 @@ sources:
 views: flow
 	sh scripts/write_views.sh
 
-# every check of signoff and the project's own checks
+# every check of signoff and the project's own checks; SIGNOFF_ARGS=--record
+# also writes runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: flow views
 	status=0; \
-	signoff run $(config) --out build/signoff/crocus_dre -j $(JOBS) || status=1; \
+	signoff run $(config) --out build/signoff/crocus_dre -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	sh scripts/own_checks.sh || status=1; \
 	exit $$status
