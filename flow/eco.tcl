@@ -5,6 +5,14 @@
 # setup and hold are repaired here instead, on wires extracted after detailed
 # routing, and only the touched nets are routed again.
 
+# The detailed routes as the router left them, so that this stage can be
+# run again on its own while it is worked on.
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# The flow erases HOLD_SLACK_MARGIN before this stage; the clock-tree stage's
+# margin (flow/config.mk) is repeated here.
+set hold_margin 0.05
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -110,7 +118,7 @@ foreach first [$block getInsts] {
 }
 puts "eco: $swapped synchronizer stages moved"
 repair_design_helper
-repair_timing -setup_margin 0.03 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup_margin 0.03 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
 # An incremental route runs 50 rounds against the overflow left unless told
 # otherwise, which took over 17 minutes here.
