@@ -17,23 +17,37 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Extraction drops the router's patches (its min-area fixes) from the
+# database it runs on: extracted in the stage's own process, the first run
+# to GDS left 9,336 Metal2 min-area violations. Each extraction therefore
+# runs in a process of its own on a written copy, and only the SPEF comes
+# back.
 proc eco_extract {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_$label.spef
-  write_spef $spef
+  set base $::env(RESULTS_DIR)/5_eco_$label
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+    $base.tcl >@ stdout 2>@ stderr
+  file delete -force $base.odb $::env(DESIGN_NAME).totCap
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $base.spef
   }
-  file delete -force $::env(DESIGN_NAME).totCap
 }
 
 # Fanout is not counted here: sta::max_fanout_violation_count ended the
 # stage with a segmentation fault in CheckFanouts::check on the extracted
 # routed database (OpenROAD 26Q2). repair_design below repairs fanout.
+# OpenSTA's slack commands return seconds, printed here in ns.
 proc eco_report {label} {
   puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance violations" \
-    $label [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
+    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
@@ -44,7 +58,6 @@ eco_report routed
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 
 # synchronizer stages on different clock leaves
@@ -117,23 +130,36 @@ foreach first [$block getInsts] {
   incr swapped
 }
 puts "eco: $swapped synchronizer stages moved"
-repair_design_helper
-repair_timing -setup_margin 0.03 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
-detailed_placement
-# An incremental route runs 50 rounds against the overflow left unless told
-# otherwise, which took over 17 minutes here.
-global_route -end_incremental -allow_congestion -congestion_iterations 3
-puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
-
-# The router finds the changed nets by their guides.
+# Two rounds: the buffers that a round inserts have no extracted wires while
+# it repairs, so their nets count as pin loads only. In the first run to GDS
+# one round left buf_1 fanout buffers driving up to 420 fF and a setup miss
+# of -3.15 ns at signoff; the second round repairs them on extracted wires.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+proc eco_round {round} {
+  upvar hold_margin hold_margin route_args route_args
+  set before [llength [[ord::get_db_block] getInsts]]
+  if {$round > 1} {
+    global_route -start_incremental
+  }
+  repair_design_helper
+  repair_timing -setup_margin 0.03 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
+  detailed_placement
+  # An incremental route runs 50 rounds against the overflow left unless
+  # told otherwise, which took over 17 minutes here.
+  global_route -end_incremental -allow_congestion -congestion_iterations 3
+  puts "eco round $round: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
+
+  # The router finds the changed nets by their guides.
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  eco_extract round$round
+  eco_report round$round
 }
 
-eco_extract repaired
-eco_report repaired
+eco_round 1
+eco_round 2
