@@ -130,6 +130,34 @@ foreach first [$block getInsts] {
   incr swapped
 }
 puts "eco: $swapped synchronizer stages moved"
+# OpenROAD counts antenna diodes as fanout, and signoff does not. In the first
+# run to GDS all 39 nets over the Liberty limit of 8 loads were within it
+# without their diodes, and repair_design split them with buf_1 buffers whose
+# new wires it could not see: one drove 337 fF at 2.1 ns of slew. Such nets
+# are kept from repair_design; repair_timing may still size their drivers.
+proc eco_diode_fanout_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        }
+      }
+    }
+    if {$loads > 8 && $loads - $diodes <= 8} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Two rounds: the buffers that a round inserts have no extracted wires while
 # it repairs, so their nets count as pin loads only. In the first run to GDS
 # one round left buf_1 fanout buffers driving up to 420 fF and a setup miss
@@ -141,7 +169,15 @@ proc eco_round {round} {
   if {$round > 1} {
     global_route -start_incremental
   }
+  set kept [eco_diode_fanout_nets]
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  puts "eco round $round: [llength $kept] nets over the fanout limit by antenna diodes alone are left to repair_timing"
   repair_design_helper
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
   repair_timing -setup_margin 0.03 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
   detailed_placement
   # An incremental route runs 50 rounds against the overflow left unless
