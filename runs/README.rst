@@ -25,7 +25,7 @@ screen-45         021e5ba  global route            +0.002  n/a     n/a      1,58
 screen-35         021e5ba  global route            +0.013  n/a     n/a      4,144     n/a      n/a
 detailed-route-2  285dc78  detailed route, iter 2  +0.020  n/a     +0.039   752       96,759   0.812
 detailed-route-3  841217b  GDS, one ECO round      n/a     n/a     n/a      0         0        n/a
-signoff-2         841217b  whole signoff run       -3.147  -410    +0.048   0         36,183   0.808
+signoff-2         841217b  whole signoff run       -3.147  -410    +0.048   0         37,179   0.808
 ================  =======  ======================  ======  ======  =======  ========  =======  ========
 
 Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst,
