@@ -8,20 +8,22 @@ of about 40,000 placed cells.
 
 ![layout](runs/layout.png)
 
-The first routed layout (run signoff-1, flow of commit 5fc39ac), written by scripts/layout_picture.tcl without fill:
-the eight SRAMs in two columns, Metal5 (red) running east-west over them and TopMetal1 (blue) north-south, the
-host-side units in the west region, the completion front in the east region, fabric stage 1 under the north pins and
-stage 2 with the clock cells above the south pins. Its detailed routing is unfinished.
+The routed layout of runs record detailed-route-4 (flow of commit d421505), written by scripts/layout_picture.tcl
+without fill: the eight SRAMs in two columns, Metal5 (red) running east-west in the corridors and margins, TopMetal1
+(blue) north-south over the macros, the host-side units in the west region, the completion front in the east region,
+fabric stage 1 under the north pins and stage 2 with the clock cells above the south pins.
 
 The design is **not signed off**. The function (bench, coverage, mutants), the constraints (signoff's early run) and
-the flow through placement pass in CI. The whole flow reaches detailed routing, which does not converge: after two
-iterations on the first placement the router still had about 98,000 violations (runs/detailed-route-1.rst). A first
-whole signoff run on that unfinished layout passes 20 checks and fails routing, LVS, antenna, electrical, slack and
-placement; it was stopped while DRC was still running, so it gave no verdict (runs/signoff-1.rst). Density screens
-over the west and east regions now spread the control units (runs/global-route-5.rst, runs/placement-screens.png);
-the first detailed route with them had as many violations after each of its first two iterations as before
-(116,300 and 96,759; runs/detailed-route-2.rst), so the west region's density was not the main cause. The block is flat, the only level, so signoff's own timing is the flat timing and no
-separate script is needed for it.
+the flow through placement pass in CI. The whole flow now reaches GDS with a clean detailed route: global routing
+leaves no overflow and the router ends at 0 violations (runs/detailed-route-3.rst). Detailed routing had not
+converged before because the scan chains were stitched in the wrong order (each chain crossed its strip's full
+height at every hop: 2.5 m of the 6.2 m of net bounding boxes); in band order the global route needs 3.9 m of wire
+instead of 10.1 m. The first whole signoff run on a finished layout (runs/signoff-2.rst, flow of commit 841217b)
+passed 22 checks, LVS, antenna and clocks among them, and missed setup in mode full at slow (-3.147 ns), a few slew
+and capacitance pins, and Metal2 to Metal4 minimum area: the ECO stage had dropped the router's patches by extracting
+in its own process and put buf_1 buffers on nets that were over the fanout limit only by antenna diodes. Both are
+changed (runs/detailed-route-4.rst); the whole run on that layout is the next record. The block is flat, the only
+level, so signoff's own timing is the flat timing and no separate script is needed for it.
 
 RTL freeze: commit 8e40684. After it, an RTL change needs a reason from a report, a review or a failing test, named in
 its commit message.
@@ -38,19 +40,19 @@ its commit message.
 | switch completion, from hold_req | (see specification, Clock switch) | 132.9 ns | bench switch, 8e40684 |
 | utilization at the floorplan | 52% | 52.0% (die 2304 x 1536 um) | floorplan check in CI, 5fc39ac |
 | synthesized cells | at most 90,000 (1.5 x 60,000) | 42,261 | signoff size, 8e40684 |
-| setup, mode full, slow, after the clock tree | no violation | +0.020 ns | detailed-route-2, 285dc78 |
-| hold after the clock tree | no violation | +0.039 ns (within the 0.05 ns repair margin) | detailed-route-2, 285dc78 |
-| setup / hold, extracted, mode full | no violation | -9.430 / -0.705 ns slow, -1.850 / -0.819 typical, +1.774 / -0.808 fast (unfinished routes) | signoff-1 |
-| clock insertion delay | at most 2.7 ns | 2.577 ns (slow, placement estimate) | clock report on detailed-route-1's tree |
+| setup, mode full, slow, after the clock tree | no violation | +0.018 ns | detailed-route-3, 68cc6f1 |
+| hold after the clock tree | no violation | met, 445 hold buffers (last endpoint within the 0.05 ns repair margin) | detailed-route-3, 68cc6f1 |
+| setup / hold, extracted, mode full | no violation | -3.147 / +0.080 ns slow, +1.675 / +0.064 typical, +2.633 / +0.050 fast; modes hold and shift met, worst hold +0.048 ns (shift, fast) | signoff-2, 841217b |
+| clock insertion delay | at most 2.7 ns | 2.577 ns (slow, placement estimate); not yet measured on a final layout by the project's clock report | clock report on detailed-route-1's tree |
 | skew over core and clk_cfg registers | at most 0.6 ns | 0.428 ns (slow, placement estimate) | clock report on detailed-route-1's tree |
 | skew over the fabric stages | at most 0.5 ns | 0.044 ns | clock report on detailed-route-1's tree |
 | port registers from the mean, every mode | within 0.5 ns | pass (87 of 87 items) | clock report on detailed-route-1's tree |
-| global route overflow | none left for detailed routing | 752 (29 on the unscreened placement of detailed-route-1) | detailed-route-2, 285dc78 |
-| detailed routing | no violation | 116,300 after the first iteration, 96,759 after the second | detailed-route-2, 285dc78 |
-| placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 45,289 cells, 0.814 mm2 without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58.5% of the core with the macros | signoff-1 layout |
-| static IR drop per rail | at most 3% | 0.28% (3.36 mV VDD, 3.31 mV VSS) at 155 mW | signoff-1 |
-| LVS | clean | 946 shorts (unfinished routes) | signoff-1 |
-| DRC | clean | no count: the deck had not finished after an hour on the unfinished layout | signoff-1 |
+| global route overflow | none left for detailed routing | 0 (3.92 m of wire) | detailed-route-3, 68cc6f1 |
+| detailed routing | no violation | 0 at the end of the route stage; signoff's router check found 9,336 Metal2 min-area markers where the ECO's extraction had dropped the patches | detailed-route-3 and signoff-2, 841217b |
+| placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 0.808 mm2 of cells without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58% of the core with the macros | signoff-2, 841217b |
+| static IR drop per rail | at most 3% | 0.159% (1.91 mV VDD), 0.157% (1.88 mV VSS) at 140.2 mW | signoff-2, 841217b |
+| LVS | clean | pass (the kit's SRAM as a black box) | signoff-2, 841217b |
+| DRC | clean | 37,179 markers: M2.d 33,572, M3.d 2,802, M4.d 793 (minimum area), M2.b 8, M2.a 4 | signoff-2, 841217b |
 | equivalence, RTL match, crossings, structure, size, grid, macros | pass | pass | signoff-1 |
 | gate-level bench, 24 runs | pass | pass | signoff-1 |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 99.5%, mutants 96.7% and 85%) | signoff --only function |
@@ -86,20 +88,17 @@ review, and runs/ the run table and records.
 
 See signoff/pending and runs/README.rst. In short:
 
-- Detailed routing did not converge on the earlier placement (98,208 violations after two iterations; a site of
-  padding per cell did not help). Signoff's checker put 15,000 of its 18,088 markers in the west region between
-  y = 512 and 1152 um, mostly on Metal2, where the output buffer, sequencer and registers sat at 70 to 80% cell area.
-  Density screens of 70% over the west and east regions (flow/place_screens.tcl, runs/global-route-5.rst) now spread
-  those cells to 40 to 53% and lower global-route overflow from 476 to 170, but the detailed router's count after
-  two iterations stayed the same (96,759; runs/detailed-route-2.rst). The global router's low derating of Metal2 and
-  Metal3 and the shorts over the macros are the next candidates. There is still no clean GDS, no clean LVS or DRC and
-  no timing on finished wires.
-- The flow changes made after the routed layout (TopMetal1 tracks, root buffer row, density screens, the clk_hold and
-  clk_full synchronizer buffers, chains ending on reset registers) have been run only through global routing.
-- The four-state simulation found scan_out[2] unknown after reset in the signoff-1 netlist (chain 2 ended on a register
-  without reset), and check_floorplan's scan chain items could not trace through hold buffers on that database. Both
-  are changed (chains now end on a register with a reset; the trace passes delay cells) and have not been run on a
-  final netlist.
+- Setup in mode full at slow (-3.147 ns, 768 endpoints), 10 slew and 11 capacitance pins, and minimum-area markers on
+  Metal2 to Metal4 on the layout of signoff-2. The ECO stage now keeps the router's patches and leaves diode-only
+  fanout nets to repair_timing; on OpenROAD's own extraction its result is +0.061 ns setup and +0.050 ns hold
+  (runs/detailed-route-4.rst). A whole signoff run on that layout is the next record.
+- Two SRAM outputs (B_DOUT) drive slightly more than their 64 fF limit; repair_design does not buffer macro outputs.
+- The project's own checks (scan shift, four-state, core reset, clock switch with SDF, clock report, floorplan) have
+  not yet run on a final netlist of the routed flow.
+- The global router's layer derating (Metal2 0.20, Metal3 0.15, none above) and its comment in flow/global_route.tcl
+  date from the mis-ordered chains; with 3.9 m of wire the kit's usual 0.65/0.50/0.15 may now route faster. Not tried.
+- The density screens (flow/place_screens.tcl) were introduced against the routing problem that the chain order
+  caused; whether they still help was not measured.
 - The SRAM clock pins arrive about 1.0 ns ahead of the register mean against the 0.8 ns planned.
 - A switch completes within six clk_hold cycles of the select register changing (81.3 ns); counted from the hold_req
   edge, which first passes a two-stage synchronizer, the slowest measured was 132.9 ns. The specification states the
