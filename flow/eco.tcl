@@ -35,8 +35,22 @@ proc eco_extract {label} {
   exec $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
     $base.tcl >@ stdout 2>@ stderr
   file delete -force $base.odb $::env(DESIGN_NAME).totCap
-  foreach corner {slow fast} {
-    read_spef -corner $corner $base.spef
+  # The kit's extraction rules are nominal; signoff, like the project's
+  # views, takes the slow and fast corners at 1.12 and 0.88 times their
+  # capacitance. With the nominal SPEF at both corners the ECO read +0.061 ns
+  # of setup where signoff then found -0.480 ns at slow.
+  set in [open $base.spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+      utl::error FLW 40 "$base.spef has no *C_UNIT 1 PF line to scale."
+    }
+    set out [open ${base}_$corner.spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner ${base}_$corner.spef
   }
 }
 
