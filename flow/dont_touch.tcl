@@ -50,6 +50,13 @@ foreach {port domain} {clk_hold hold clk_full full} {
   utl::info FLW 42 "$port: [llength $loads] synchronizer clock pins behind ${port}_sync_buffer."
 }
 
+# clk_scan drives the two test muxes, which are kept, so it gets its port
+# buffer here.
+set buffer [insert_buffer -net clk_scan -buffer_cell sg13g2_buf_4 -buffer_name clk_scan_buffer]
+[[ord::get_db_block] findInst [get_full_name $buffer]] rename clk_scan_buffer
+set_dont_touch clk_scan_buffer
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells clk_scan_buffer] -filter "direction == output"]]
+
 # test muxes, clk_cfg gate and forwarded clock buffer
 set_dont_touch [get_cells {u_core_mux.mux u_fab_mux.mux u_cfg_gate.gate u_core_out.buffer}]
 

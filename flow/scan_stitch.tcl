@@ -139,16 +139,23 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   dict set chains $chain [end_on_reset [chain_order $strip]]
 }
 
+proc scan_port_buffer {buffer name} {
+  [[ord::get_db_block] findInst [get_full_name $buffer]] rename $name
+  utl::info FLW 43 "$name put between its scan port and the chain."
+}
+
 # stitching
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
   # the net that scan_in drives, past any port buffer
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $port_net
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
       set net [[output_of [$iterm getInst]] getNet]
     }
   }
+  set in_buffered [expr {$net ne $port_net}]
 
   foreach inst $registers {
     [$inst findITerm SCD] connect $net
@@ -168,11 +175,24 @@ dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
     set tie_net [$sink getNet]
     set driver [driver_of $tie_net]
   }
+  set out_buffered [expr {$sink ne [$block findBTerm "scan_out\[$chain\]"]}]
   $sink disconnect
   $sink connect $net
   if {$driver ne "" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $tie_net
+  }
+
+  # The port buffers of global placement went in while scan_in was unread
+  # and scan_out tied, so some scan ports have none, and a scan_out port then
+  # shares the last register's functional net. Each such port gets its own.
+  if {!$in_buffered} {
+    scan_port_buffer [insert_buffer -net [sta::find_net [$port_net getName]] -buffer_cell sg13g2_buf_2 \
+      -buffer_name scan_in${chain}_buffer] scan_in${chain}_buffer
+  }
+  if {!$out_buffered} {
+    scan_port_buffer [insert_buffer -load_pins [get_ports "scan_out\[$chain\]"] -buffer_cell sg13g2_buf_2 \
+      -buffer_name scan_out${chain}_buffer] scan_out${chain}_buffer
   }
 
   puts "Scan: chain $chain has [llength $registers] registers"
