@@ -139,8 +139,19 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   dict set chains $chain [end_on_reset [chain_order $strip]]
 }
 
-proc scan_port_buffer {buffer name} {
-  [[ord::get_db_block] findInst [get_full_name $buffer]] rename $name
+# A buffer between a scan port and the chain, made in the database: the
+# resizer's insert_buffer leaves the estimated parasitics of this stage
+# inconsistent (EST-0104 when the stage writes its database). Detailed
+# placement legalizes it at the register that it serves.
+proc scan_port_buffer {name input output near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   utl::info FLW 43 "$name put between its scan port and the chain."
 }
 
@@ -187,12 +198,17 @@ dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
   # and scan_out tied, so some scan ports have none, and a scan_out port then
   # shares the last register's functional net. Each such port gets its own.
   if {!$in_buffered} {
-    scan_port_buffer [insert_buffer -net [sta::find_net [$port_net getName]] -buffer_cell sg13g2_buf_2 \
-      -buffer_name scan_in${chain}_buffer] scan_in${chain}_buffer
+    set first [lindex $registers 0]
+    set chain_net [odb::dbNet_create $block "scan_in${chain}_buffered"]
+    [$first findITerm SCD] connect $chain_net
+    scan_port_buffer scan_in${chain}_buffer $port_net $chain_net $first
   }
   if {!$out_buffered} {
-    scan_port_buffer [insert_buffer -load_pins [get_ports "scan_out\[$chain\]"] -buffer_cell sg13g2_buf_2 \
-      -buffer_name scan_out${chain}_buffer] scan_out${chain}_buffer
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [odb::dbNet_create $block "scan_out${chain}_port"]
+    $port disconnect
+    $port connect $port_net
+    scan_port_buffer scan_out${chain}_buffer $net $port_net [lindex $registers end]
   }
 
   puts "Scan: chain $chain has [llength $registers] registers"
