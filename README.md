@@ -8,22 +8,21 @@ of about 40,000 placed cells.
 
 ![layout](runs/layout.png)
 
-The routed layout of runs record detailed-route-4 (flow of commit d421505), written by scripts/layout_picture.tcl
+The routed layout of runs records detailed-route-4 and signoff-3 (flow of commit d421505), written by scripts/layout_picture.tcl
 without fill: the eight SRAMs in two columns, Metal5 (red) running east-west in the corridors and margins, TopMetal1
 (blue) north-south over the macros, the host-side units in the west region, the completion front in the east region,
 fabric stage 1 under the north pins and stage 2 with the clock cells above the south pins.
 
 The design is **not signed off**. The function (bench, coverage, mutants), the constraints (signoff's early run) and
-the flow through placement pass in CI. The whole flow now reaches GDS with a clean detailed route: global routing
-leaves no overflow and the router ends at 0 violations (runs/detailed-route-3.rst). Detailed routing had not
-converged before because the scan chains were stitched in the wrong order (each chain crossed its strip's full
-height at every hop: 2.5 m of the 6.2 m of net bounding boxes); in band order the global route needs 3.9 m of wire
-instead of 10.1 m. The first whole signoff run on a finished layout (runs/signoff-2.rst, flow of commit 841217b)
-passed 22 checks, LVS, antenna and clocks among them, and missed setup in mode full at slow (-3.147 ns), a few slew
-and capacitance pins, and Metal2 to Metal4 minimum area: the ECO stage had dropped the router's patches by extracting
-in its own process and put buf_1 buffers on nets that were over the fanout limit only by antenna diodes. Both are
-changed (runs/detailed-route-4.rst); the whole run on that layout is the next record. The block is flat, the only
-level, so signoff's own timing is the flat timing and no separate script is needed for it.
+the flow through placement pass in CI. The whole flow reaches GDS with a clean detailed route, and the last whole
+signoff run (runs/signoff-3.rst, `make signoff` on the flow of commit d421505) passed 25 checks, with no DRC marker
+from the kit's deck, a clean LVS, no antenna violation and every hold item met in all three modes at slow, typical
+and fast. It missed setup in mode full at slow by 0.480 ns (74 endpoints), SRAM output capacitance on 6 pins and the
+port buffers of 8 scan and test ports. The ECO now takes the slow corner's parasitics as signoff does, which met
+every slack item in a scratch run on the same router database, and the ports now have buffers; neither is in a whole
+run yet. Detailed routing had earlier not converged because the scan chains were stitched in the wrong order
+(runs/detailed-route-3.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
+separate script is needed for it.
 
 RTL freeze: commit 8e40684. After it, an RTL change needs a reason from a report, a review or a failing test, named in
 its commit message.
@@ -35,24 +34,25 @@ its commit message.
 | cycles per sector, six survivors | at most 224 | 224 | bench workload, 8e40684 |
 | last completion beat to first rebuilt beat | at most 8 cycles | 7 | bench latency, 8e40684 |
 | shortest switched-clock phase, RTL | at least 4.25 ns | 4.255 ns | bench switch, 8e40684 |
-| shortest switched-clock phase, netlist with SDF | at least 4.25 ns | pass at slow, typical and fast (4.253 ns or more on the placement estimate) | sim_switch on the routed netlist of signoff-1 |
+| shortest switched-clock phase, netlist with SDF | at least 4.25 ns | pass at slow, typical and fast (4.251 ns low at slow) | sim_switch on signoff-3's layout, d421505 |
 | switch completion, from the select register | six clk_hold cycles (120 ns) | 81.3 ns | switch unit simulation, be88189 |
 | switch completion, from hold_req | (see specification, Clock switch) | 132.9 ns | bench switch, 8e40684 |
 | utilization at the floorplan | 52% | 52.0% (die 2304 x 1536 um) | floorplan check in CI, 5fc39ac |
 | synthesized cells | at most 90,000 (1.5 x 60,000) | 42,261 | signoff size, 8e40684 |
 | setup, mode full, slow, after the clock tree | no violation | +0.018 ns | detailed-route-3, 68cc6f1 |
 | hold after the clock tree | no violation | met, 445 hold buffers (last endpoint within the 0.05 ns repair margin) | detailed-route-3, 68cc6f1 |
-| setup / hold, extracted, mode full | no violation | -3.147 / +0.080 ns slow, +1.675 / +0.064 typical, +2.633 / +0.050 fast; modes hold and shift met, worst hold +0.048 ns (shift, fast) | signoff-2, 841217b |
-| clock insertion delay | at most 2.7 ns | 2.577 ns (slow, placement estimate); not yet measured on a final layout by the project's clock report | clock report on detailed-route-1's tree |
-| skew over core and clk_cfg registers | at most 0.6 ns | 0.428 ns (slow, placement estimate) | clock report on detailed-route-1's tree |
-| skew over the fabric stages | at most 0.5 ns | 0.044 ns | clock report on detailed-route-1's tree |
-| port registers from the mean, every mode | within 0.5 ns | pass (87 of 87 items) | clock report on detailed-route-1's tree |
+| setup / hold, extracted, mode full | no violation | -0.480 / +0.073 ns slow (TNS -7.75 ns), +1.878 / +0.065 typical, +2.633 / +0.050 fast | signoff-3, d421505 |
+| setup / hold, modes hold and shift | no violation | hold: +0.836 / +0.073 ns slow, +1.998 / +0.065 typical, +2.637 / +0.050 fast; shift: +1.084 / +0.073, +2.155 / +0.065, +2.740 / +0.048 | signoff-3, d421505 |
+| clock insertion delay | at most 2.7 ns | 2.220 ns (slow, extracted) | clock report on signoff-3's layout, d421505 |
+| skew over core and clk_cfg registers | at most 0.6 ns | 0.261 ns (slow, extracted) | clock report on signoff-3's layout, d421505 |
+| skew over the fabric stages | at most 0.5 ns | 0.036 ns (slow, extracted) | clock report on signoff-3's layout, d421505 |
+| port registers from the mean, every mode | within 0.5 ns | pass (87 of 87 items; signoff's worst 0.149 ns) | clock report and signoff-3, d421505 |
 | global route overflow | none left for detailed routing | 0 (3.92 m of wire) | detailed-route-3, 68cc6f1 |
-| detailed routing | no violation | 0 at the end of the route stage; signoff's router check found 9,336 Metal2 min-area markers where the ECO's extraction had dropped the patches | detailed-route-3 and signoff-2, 841217b |
-| placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 0.808 mm2 of cells without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58% of the core with the macros | signoff-2, 841217b |
-| static IR drop per rail | at most 3% | 0.159% (1.91 mV VDD), 0.157% (1.88 mV VSS) at 140.2 mW | signoff-2, 841217b |
-| LVS | clean | pass (the kit's SRAM as a black box) | signoff-2, 841217b |
-| DRC | clean | 37,179 markers: M2.d 33,572, M3.d 2,802, M4.d 793 (minimum area), M2.b 8, M2.a 4 | signoff-2, 841217b |
+| detailed routing | no violation | 0 (signoff's router check: 0 violations, shorts and opens) | signoff-3, d421505 |
+| placed cells, die, utilization | about 30,000 cells (estimate), at most 60,000 | 45,257 cells, 0.807 mm2 without fill; die 2304 x 1536 um, core 2283.84 x 1512.00 um; 58.3% of the core with the macros | signoff-3, d421505 |
+| static IR drop per rail | at most 3% | 0.159% (1.91 mV VDD), 0.157% (1.89 mV VSS) at 140.2 mW | signoff-3, d421505 |
+| LVS | clean | pass (the kit's SRAM as a black box) | signoff-3, d421505 |
+| DRC | clean | 0 markers from the kit's deck (862 rules; density not checked) | signoff-3, d421505 |
 | equivalence, RTL match, crossings, structure, size, grid, macros | pass | pass | signoff-1 |
 | gate-level bench, 24 runs | pass | pass | signoff-1 |
 | bench, coverage, mutants | pass | pass (lines 100%, branches 99.5%, mutants 96.7% and 85%) | signoff --only function |
@@ -88,20 +88,22 @@ review, and runs/ the run table and records.
 
 See signoff/pending and runs/README.rst. In short:
 
-- Setup in mode full at slow (-3.147 ns, 768 endpoints), 10 slew and 11 capacitance pins, and minimum-area markers on
-  Metal2 to Metal4 on the layout of signoff-2. The ECO stage now keeps the router's patches and leaves diode-only
-  fanout nets to repair_timing; on OpenROAD's own extraction its result is +0.061 ns setup and +0.050 ns hold
-  (runs/detailed-route-4.rst). A whole signoff run on that layout is the next record.
-- Two SRAM outputs (B_DOUT) drive slightly more than their 64 fF limit; repair_design does not buffer macro outputs.
-- The project's own checks (scan shift, four-state, core reset, clock switch with SDF, clock report, floorplan) have
-  not yet run on a final netlist of the routed flow.
+- Setup in mode full at slow: -0.480 ns on 74 endpoints in signoff-3, whose ECO repaired on nominal parasitics.
+  The ECO now scales them as signoff does (commit 6496426); in a scratch run on the same router database signoff's
+  slack check then passed (setup +0.062 ns, hold +0.047 ns). No whole run yet.
+- Electrical: port_buffers failed on clk_scan, scan_in[0] and [1] and scan_out[1] to [5]; those ports have buffers
+  since commit 99b407d, not yet in a whole run.
+- Six SRAM outputs (B_DOUT) drive up to 73.14 fF at slow against their 64 fF limit; repair_design does not buffer
+  macro outputs. A buffer beside each loaded output is the next step.
 - The global router's layer derating (Metal2 0.20, Metal3 0.15, none above) and its comment in flow/global_route.tcl
   date from the mis-ordered chains; with 3.9 m of wire the kit's usual 0.65/0.50/0.15 may now route faster. Not tried.
 - The density screens (flow/place_screens.tcl) were introduced against the routing problem that the chain order
   caused; whether they still help was not measured.
-- The SRAM clock pins arrive about 1.0 ns ahead of the register mean against the 0.8 ns planned.
+- The SRAM clock pins arrive 0.80 to 0.88 ns ahead of the register mean at slow against the 0.8 ns planned.
+- clk_core_out's shortest low phase in the SDF simulation at slow is 4.166 ns; the 4.25 ns limit applies to the
+  muxed clock (4.251 ns), so the forwarded clock's duty distortion is only reported.
 - A switch completes within six clk_hold cycles of the select register changing (81.3 ns); counted from the hold_req
   edge, which first passes a two-stage synchronizer, the slowest measured was 132.9 ns. The specification states the
   count from the select register.
-- The clock tree's insertion delay has about 0.1 ns of margin and depends on where the tree builder's rounding puts
-  buffers beside the macros.
+- The clock tree's insertion delay (2.220 ns at slow on signoff-3's layout, limit 2.7 ns) depends on where the tree
+  builder's rounding puts buffers beside the macros.
