@@ -89,12 +89,13 @@ review, and runs/ the run table and records.
 See signoff/pending and runs/README.rst. In short:
 
 - Setup in mode full at slow: -0.480 ns on 74 endpoints in signoff-3, whose ECO repaired on nominal parasitics.
-  The ECO now scales them as signoff does (commit 6496426); in a scratch run on the same router database signoff's
-  slack check then passed (setup +0.062 ns, hold +0.047 ns). No whole run yet.
-- Electrical: port_buffers failed on clk_scan, scan_in[0] and [1] and scan_out[1] to [5]; those ports have buffers
-  since commit 99b407d, not yet in a whole run.
-- Six SRAM outputs (B_DOUT) drive up to 73.14 fF at slow against their 64 fF limit; repair_design does not buffer
-  macro outputs. A buffer beside each loaded output is the next step.
+  With the ECO on scaled parasitics, the flow of commit 99b407d reads -0.057 ns on 20 endpoints (recon_tready's input
+  path into u_out_buf) in a partial signoff run (slack, electrical, routing; runs/flow-99b407d.rst). No whole run yet.
+- Electrical: port_buffers failed in signoff-3 on clk_scan, scan_in[0] and [1] and scan_out[1] to [5]; it passes on
+  the flow of commit 99b407d.
+- SRAM outputs (B_DOUT) drive up to 73.14 fF (signoff-3, 6 pins) and 83.93 fF (flow of 99b407d, 9 pins) at slow
+  against their 64 fF limit; repair_design does not buffer macro outputs. A buffer beside each loaded output is the
+  next step.
 - The global router's layer derating (Metal2 0.20, Metal3 0.15, none above) and its comment in flow/global_route.tcl
   date from the mis-ordered chains; with 3.9 m of wire the kit's usual 0.65/0.50/0.15 may now route faster. Not tried.
 - The density screens (flow/place_screens.tcl) were introduced against the routing problem that the chain order
