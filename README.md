@@ -18,9 +18,9 @@ the flow through placement pass in CI. The whole flow reaches GDS with a clean d
 signoff run (runs/signoff-3.rst, `make signoff` on the flow of commit d421505) passed 25 checks, with no DRC marker
 from the kit's deck, a clean LVS, no antenna violation and every hold item met in all three modes at slow, typical
 and fast. It missed setup in mode full at slow by 0.480 ns (74 endpoints), SRAM output capacitance on 6 pins and the
-port buffers of 8 scan and test ports. The ECO now takes the slow corner's parasitics as signoff does, which met
-every slack item in a scratch run on the same router database, and the ports now have buffers; neither is in a whole
-run yet. Detailed routing had earlier not converged because the scan chains were stitched in the wrong order
+port buffers of 8 scan and test ports. The ECO now takes the slow corner's parasitics as signoff does and the ports
+have buffers: the flow of commit 99b407d reads -0.057 ns of setup at slow and passes the port check in a partial
+signoff run (runs/flow-99b407d.rst); it has had no whole run. Detailed routing had earlier not converged because the scan chains were stitched in the wrong order
 (runs/detailed-route-3.rst). The block is flat, the only level, so signoff's own timing is the flat timing and no
 separate script is needed for it.
 
