@@ -13,9 +13,17 @@ write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 # margin (flow/config.mk) is repeated here.
 set hold_margin 0.05
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# The constraints are read after each extraction, not before: each port
+# budget counts from a register chosen near the mean clock arrival when the
+# constraints are read, and with the constraints read ahead of the wires the
+# ECO of commit 99b407d read +0.031 ns of setup at slow where signoff, with
+# the same wires, found -0.057 ns on recon_tready's paths.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+eco_constraints
 
 # Extraction drops the router's patches (its min-area fixes) from the
 # database it runs on: extracted in the stage's own process, the first run
@@ -52,6 +60,7 @@ proc eco_extract {label} {
     close $out
     read_spef -corner $corner ${base}_$corner.spef
   }
+  eco_constraints
 }
 
 # Fanout is not counted here: sta::max_fanout_violation_count ended the
@@ -172,6 +181,165 @@ proc eco_diode_fanout_nets {} {
   return $nets
 }
 
+# capacitance limits
+# repair_design, run on read wires (EST-0027), sees only pin loads, and it
+# buffers no macro output. In the flow of commit 99b407d signoff found nine
+# drivers over Liberty's max_capacitance at slow: eight SRAM B_DOUT pins (up
+# to 83.9 fF against 64) and one buf_1 (305 fF against 300). Each driver
+# whose extracted load at slow exceeds a share of its limit is mended here:
+# an SRAM output gets a buffer beside its pin, which takes over the loads; a
+# standard cell takes the next larger drive of its function. repair_timing
+# then repairs the paths through them, and the next extraction checks them.
+proc eco_liberty_limits {} {
+  set limits {}
+  foreach file $::env(SLOW_LIB_FILES) {
+    set in [open $file]
+    set cell ""
+    set pin ""
+    set default ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> kind name]} {
+        # a bus's limit serves its bits, a pin's overrides it
+        if {$kind eq "bus" || ![regexp {^(.*)\[} $name -> bus] || $bus ne $pin} {
+          set pin $name
+        }
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*([-0-9.eE+]+)} $line -> value] && $cell ne ""} {
+        dict set limits $cell $pin [expr {$value * 1e-12}]
+      } elseif {[regexp {^\s*direction\s*:\s*output} $line] && $default ne "" && $cell ne "" &&
+                ![dict exists $limits $cell $pin]} {
+        dict set limits $cell $pin [expr {$default * 1e-12}]
+      }
+    }
+    close $in
+  }
+  return $limits
+}
+set ::eco_limits [eco_liberty_limits]
+if {![dict exists $::eco_limits sg13g2_buf_1 X] || ![dict exists $::eco_limits RM_IHPSG13_2P_512x32_c2_bm_bist B_DOUT]} {
+  utl::error FLW 41 "eco: no max_capacitance read from SLOW_LIB_FILES for sg13g2_buf_1/X or the SRAM's B_DOUT."
+}
+
+proc eco_limit {master mterm} {
+  set name [$mterm getName]
+  set cell [$master getName]
+  foreach key [list $name [regsub {\[.*$} $name ""]] {
+    if {[dict exists $::eco_limits $cell $key]} {
+      return [dict get $::eco_limits $cell $key]
+    }
+  }
+  return ""
+}
+
+set ::eco_buffer_index 0
+proc eco_capacitance {macro_share cell_share} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scene [sta::find_scene slow]
+  set micron [$block getDbUnitsPerMicron]
+  set buffer_master [$db findMaster sg13g2_buf_4]
+  set buffered 0
+  set resized 0
+  set unchecked 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set limit [eco_limit $master [$iterm getMTerm]]
+      if {$limit eq ""} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] not found by the timer, its load not checked"
+        incr unchecked
+        continue
+      }
+      set load [[$pin net] capacitance $scene max]
+      set share [expr {[$master isBlock] ? $macro_share : $cell_share}]
+      if {$load <= $share * $limit} {
+        continue
+      }
+      set label [format "%s/%s, %.1f fF against %.1f" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
+        puts "eco: $label, left as it is (dont_touch)"
+        continue
+      }
+      if {[$master isBlock]} {
+        # a buffer beside the pin, on the side of the macro that the pin faces
+        set name "macro_out_buffer_[incr ::eco_buffer_index]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        foreach load_iterm [$net getITerms] {
+          if {[$load_iterm isInputSignal]} {
+            $load_iterm disconnect
+            $load_iterm connect $output
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm disconnect
+          $bterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        set box [$iterm getBBox]
+        set macro_box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set gap [expr {15 * $micron}]
+        if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+          set y [expr {[$macro_box yMin] - $gap - [$buffer_master getHeight]}]
+        } else {
+          set y [expr {[$macro_box yMax] + $gap}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: $label, buffered by $name"
+        incr buffered
+      } else {
+        # the next larger drive of the same function
+        if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+          puts "eco: $label, no larger drive known"
+          continue
+        }
+        set larger ""
+        set larger_drive 0
+        foreach lib [$db getLibs] {
+          foreach other [$lib getMasters] {
+            set other_drive [string range [$other getName] [string length ${base}_] end]
+            if {![string match ${base}_* [$other getName]] || ![string is digit -strict $other_drive] ||
+                $other_drive <= $drive || ($larger ne "" && $other_drive >= $larger_drive)} {
+              continue
+            }
+            set other_limit [eco_limit $other [$other findMTerm [[$iterm getMTerm] getName]]]
+            if {$other_limit ne "" && $load <= $cell_share * $other_limit} {
+              set larger $other
+              set larger_drive $other_drive
+            }
+          }
+        }
+        if {$larger eq ""} {
+          puts "eco: $label, no larger drive within the limit"
+          continue
+        }
+        $inst swapMaster $larger
+        puts "eco: $label, [$inst getName] resized to [$larger getName]"
+        incr resized
+      }
+    }
+  }
+  puts "eco: $buffered macro outputs buffered, $resized drivers resized for capacitance, $unchecked outputs not found by the timer"
+}
+
 # Two rounds: the buffers that a round inserts have no extracted wires while
 # it repairs, so their nets count as pin loads only. In the first run to GDS
 # one round left buf_1 fanout buffers driving up to 420 fF and a setup miss
@@ -188,11 +356,12 @@ proc eco_round {round} {
     $net setDoNotTouch 1
   }
   puts "eco round $round: [llength $kept] nets over the fanout limit by antenna diodes alone are left to repair_timing"
+  eco_capacitance 0.75 0.85
   repair_design_helper
   foreach net $kept {
     $net setDoNotTouch 0
   }
-  repair_timing -setup_margin 0.03 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -setup_margin 0.05 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
   detailed_placement
   # An incremental route runs 50 rounds against the overflow left unless
   # told otherwise, which took over 17 minutes here.
