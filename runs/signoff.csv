@@ -8,16 +8,16 @@ crocus_dre,bench_switch_after_reset_min_ns,169.901
 crocus_dre,bench_switch_gap_to_full_min_ns,17.48
 crocus_dre,bench_switch_gap_to_hold_min_ns,41.485
 crocus_dre,bench_switch_max_ns,132.881
-crocus_dre,cell_area_um2,807325
+crocus_dre,cell_area_um2,807067
 crocus_dre,core_area_um2,3.45317e+06
 crocus_dre,die_area_um2,3.53894e+06
-crocus_dre,excepted_endpoints,126
+crocus_dre,excepted_endpoints,132
 crocus_dre,exceptions,11
-crocus_dre,hold_slack_ns,0.047922
+crocus_dre,hold_slack_ns,0.031456
 crocus_dre,max_delays_ns,4
 crocus_dre,period_ns,8.51
-crocus_dre,power_mw,140.231
-crocus_dre,setup_slack_ns,-0.479836
+crocus_dre,power_mw,140.376
+crocus_dre,setup_slack_ns,0.078333
 crocus_dre,synth_cells,42261
-crocus_dre,timed_endpoints,61078
-crocus_dre,wire_length_um,3.06944e+06
+crocus_dre,timed_endpoints,61081
+crocus_dre,wire_length_um,3.06648e+06
