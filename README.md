@@ -20,6 +20,10 @@ at slow, typical and fast, setup and hold are met (worst setup +0.078 ns, mode f
 at fast); the kit's DRC deck gives no marker, LVS is clean, no antenna or electrical limit is broken. The block is
 flat, the only level, so signoff's own timing is the flat timing and no separate script is needed for it.
 
+`signoff run --release` on the same build (runs record release-1) ended SIGNOFF PASS too, with 30 checks passed and
+the record compared against runs/signoff.csv; it leaves out the kit's extra DRC rules for a block of this size, and
+neither run checks density.
+
 RTL freeze: commit 8e40684. After it, an RTL change needs a reason from a report, a review or a failing test, named in
 its commit message.
 
