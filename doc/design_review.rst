@@ -7,7 +7,9 @@ ordinary operation, limits, errors and mode changes, and the budgets. The review
 reconstruction for single and double loss with the reset member table, forwarding at distances 1 to 4, 224 read-port
 cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
-revised plan found faults 10 to 13. Every fault below is fixed in the Crocus-DRE specification.
+revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review of the clock
+switch that fixes it worked the cases listed under row 14. Every fault below is fixed in the Crocus-DRE
+specification.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
 
@@ -25,10 +27,11 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        enables again at 46.8 ns while the hold side enables at 55 ns, and the switched clock has a low phase of
        1.175 ns.
      - serious
-     - hold_req is synchronized once into a select register that changes only while the switch is idle, and each
-       side enables only after it has seen the other side's enable off.
+     - The sides pass a turn: a side enables only while it has the turn and sees the other side's enable off, and
+       gives up the turn in the same edge that drops its enable, so a started switch always completes (see row 14
+       for the select register that this first fix used).
      - switch netlist simulation with hold_req pulses of 1 to 150 ns at random phases, asserting that both enables
-       are never on together and no phase is under 4.25 ns. Bench run switch.
+       are never on together and no phase is under 4.25 ns. Bench run switch. Murphi model clock_switch.
    * - 2
      - The 4.25 ns pulse limit is only 5 ps below half a clk_full period (4.255 ns). Unequal rise and fall delays of
        the port buffer (35 ps on sg13g2_buf_4 at slow) or of an AND-OR or mux2 (18 to 82 ps) shorten one phase in
@@ -131,3 +134,19 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        block is reset one clk_core cycle later, with clk_cfg stopped.
      - bench run resets, with rst_cfg_n at its minimum length in every cycle of an allocation. Bench run
        resets_together. Four-state reset simulation.
+   * - 14
+     - A switch counted from the select register missed six clk_hold cycles from hold_req. With the core on
+       clk_hold, hold_req falls: two core cycles of the hold_req synchronizer, one of the select register, two
+       clk_hold cycles for the hold side to see it and half a cycle to drop its enable, then the full side's
+       synchronizer and enable. Bench run switch measured 132.9 ns from hold_req; its limit, six clk_hold cycles
+       plus six cycles of the old source, passed it.
+     - serious
+     - The select register is removed. Each side synchronizes hold_req in its own clock, and the sides pass a turn
+       (row 1). A core reset forces the switch to clk_full by a four-phase handshake between the sides, which keeps
+       fault 3's hand-over and brings the tokens to a known state. Without metastability a switch takes at most
+       81.3 ns to clk_hold and 75.5 ns to clk_full from hold_req, and 109.8 and 104 ns with one more period for
+       each synchronizer.
+     - bench run switch, with a limit of 120 ns from the edge of hold_req for every switch that a core reset did
+       not start; switch netlist simulation counted from hold_req, without delays and with SDF at slow, typical
+       and fast, with hold_req pulses of 1 to 150 ns; core reset and four-state simulations; Murphi model
+       clock_switch.

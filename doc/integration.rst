@@ -45,8 +45,9 @@ changes its outputs only after such an edge and samples the block's outputs only
 Power-fail sequence
 -------------------
 
-The power monitor raises hold_req when the main supply fails. The switch to clk_hold starts two or three core cycles
-later and completes within six clk_hold cycles (120 ns) of its start, and hold_ack reports it. Reconstructions in
+The power monitor raises hold_req when the main supply fails. The switch to clk_hold starts at that edge and
+completes within six clk_hold cycles (120 ns) of it, also when synchronizer stages go metastable; without
+metastability it takes 53 to 82 ns, and the way back 47 to 76 ns. hold_ack reports it three core cycles later. Reconstructions in
 flight go on at 50 MHz, and the neighbours follow on clk_core_out. When hold_req falls, the block returns to clk_full
 in the same way.
 

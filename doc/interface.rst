@@ -638,25 +638,26 @@ its enable.
 Clock switch
 ============
 
-hold_req is asynchronous and can change at any time. It is synchronized into the core clock, and a switch starts
-when the select register takes the new level. That happens two or three clk_core cycles after the change of hold_req,
-or later while a previous switch or the hand-over after a core reset is still in progress. A switch completes within
-six clk_hold cycles of its start. The core clock then stops for up to about 85 ns (clk_full to clk_hold) or 45 ns
-(clk_hold to clk_full), and clk_core_out shows the same gap. No high or low phase of the core clock is shorter than
-4.25 ns. Both oscillators must run while a switch can take place.
+hold_req is asynchronous and can change at any time. It is synchronized into clk_full and into clk_hold, and a
+switch starts at its edge. A switch completes within six clk_hold cycles (120 ns) of the edge of hold_req, at the
+first rising edge of the new source at the switch output: without metastable synchronizer stages, clk_full to
+clk_hold takes 53 to 82 ns and clk_hold to clk_full 47 to 76 ns. The core clock then stops for up to about 85 ns
+(clk_full to clk_hold) or 45 ns (clk_hold to clk_full), and clk_core_out shows the same gap. No high or low phase of
+the core clock is shorter than 4.25 ns. Both oscillators must run while a switch can take place.
 
 hold_ack changes at the third clk_core rising edge from the new source. While hold_req stays at one level, hold_ack
 reaches that level within 500 ns of the last change of hold_req. Transfers on every clk_core port simply pause during
 the gap, because the neighbours run from clk_core_out, so a switch loses or repeats no transfer. clk_cfg keeps its
 relation to clk_core through a switch, so cfg_phase goes on alternating across the gap.
 
-A change of hold_req during a switch is held back until the switch completes. The switch then follows the new level.
-A pulse of hold_req can therefore cause no switch, or a switch and a switch back, but never an incomplete switch or a
-short clock phase.
+A switch that has started always completes, whatever hold_req does meanwhile, and the switch then follows the
+level that hold_req has. A pulse of hold_req can therefore cause no switch, a gap in the core clock without a switch
+(when only the side that had the clock saw the pulse), or a switch and a switch back, but never an incomplete switch
+or a short clock phase.
 
-A core reset moves the core clock to clk_full (see Resets). After rst_core_n rises, the select register stays at
-clk_full until the reset hand-over inside the switch has ended, and only then follows hold_req. With hold_req high
-through a core reset, the core clock returns to clk_hold 140 to 180 ns after rst_core_n rises when no synchronizer
+A core reset moves the core clock to clk_full (see Resets). After rst_core_n rises, the switch stays on clk_full until
+the forcing handshake inside the switch has ended, and only then follows hold_req. With hold_req high through a core
+reset, the core clock returns to clk_hold 100 to 140 ns after rst_core_n rises when no synchronizer
 stage goes metastable. The steps and the bound with metastable stages are given in the Crocus-DRE specification,
 section Switch after a core reset.
 
@@ -697,7 +698,7 @@ the receiver discards it. Commands and beats that were not transferred are dropp
 The core leaves reset at the second or third clk_core rising edge after rst_core_n rises. desc_ready and cpl_tready
 rise within four clk_core cycles of the release. A descriptor held valid from the first cycle after the release is
 taken exactly once and queued. The flush then runs (see Flush), and slots are allocated after it if CTRL.ENABLE is 1.
-After the release the clock switch follows hold_req again once its reset hand-over has ended (see Clock switch).
+After the release the clock switch follows hold_req again once its forcing handshake has ended (see Clock switch).
 
 rst_cfg_n alone
 ---------------
@@ -848,9 +849,10 @@ Concurrent requests
        wholly before the reset with the old values or after ENABLE is set again.
    * - rst_core_n during a clock switch
      - The switch is forced to clk_full and completes. The core leaves reset on clk_full, and the switch follows
-       hold_req once its reset hand-over has ended.
+       hold_req once its forcing handshake has ended.
    * - hold_req change during a switch
-     - Held back until the switch completes, then followed.
+     - The switch in progress completes; the switch then follows the new level within six clk_hold cycles of its
+       edge.
    * - Completion beats after a core reset
      - Taken and discarded until the flush ends.
    * - cpl_flush_done high while cmd_flush is 0

@@ -494,20 +494,24 @@ Clock switch
 ------------
 
 The clock switch (``dre_clock_switch``) is a glitch-free two-input multiplexer. It has a full side clocked by
-clk_full, a hold side clocked by clk_hold, and a select side clocked by the core tree clock after the test clock
-multiplexer.
+clk_full and a hold side clocked by clk_hold. Each side synchronizes hold_req with two flip-flops on its own rising
+edge, and sees the other side's registers through two-flop synchronizers of its own. Each side updates its registers
+on its own falling edge.
 
-The select side synchronizes hold_req with two flip-flops into the select register sel, which may change only while
-the switch is idle. The switch is idle when the select side sees, through synchronizers of its own, the enable of the
-selected source on and the other enable off, the core reset released, and the reset hand-over ended (see Switch after
-a core reset). A switch therefore always completes before the next one starts, and a change of hold_req during a
-switch waits for it. hold_ack is a core register that is 1 when the select side sees the hold enable on and the full
-enable off, so it changes at the third clk_core rising edge from the new source.
+The sides pass a turn between them. The full side has the turn while its register full_token equals the hold side's
+hold_token, and the hold side while they differ; each side compares its own token with its synchronized copy of the
+other's. A side that has the turn and whose synchronized hold_req asks for the other source drops its enable and, on
+the same falling edge, passes the turn by changing its token. A passed turn is never taken back: the switch that it
+starts always completes, whatever hold_req does meanwhile. A side turns its enable on only while it has the turn, its
+synchronized hold_req asks for its source and it sees the other side's enable off. A side that receives the turn
+while its hold_req asks for the other source passes it back at once without turning its enable on, so a hold_req
+pulse that only one side saw leaves the core clock on clk_full after a gap without edges. Since a side gives up the
+turn in the same edge that drops its enable, and the other side sees the turn only through two of its own stages, the
+two enables are never on together once the first core reset has ended.
 
-Each of the other two sides synchronizes sel with two flip-flops on its own rising edge, synchronizes the other
-side's enable with two more, and updates its enable register on its own falling edge. A side turns its enable on only
-after it has seen the other side's enable off, so the two enables are never on together once the first reset
-hand-over after power-up has ended.
+A core reset forces the hold side off and the full side on by a four-phase handshake (see Switch after a core
+reset). hold_ack is a clk_core register that is 1 when the core side sees, through two synchronizers of its own, the
+hold enable on and the full enable off, so it changes at the third clk_core rising edge from the new source.
 
 The output stage is built from kit cells with fixed instance names, kept dont_touch.
 
@@ -536,18 +540,18 @@ its clock, which must be later than the same falling edge reaches the NAND throu
 check on each NAND covers this.
 
 The switch registers have no reset. A core reset reaches them only through their synchronizers, which keeps clk_core
-running. At power-up the enables start in an unknown state, and both can be on until the first reset hand-over has
-ended, so the core clock can carry short pulses during the power-up reset. Both oscillators must run throughout it.
+running. At power-up the enables and tokens start in an unknown state, and both enables can be on until the first
+core reset has ended, so the core clock can carry short pulses during the power-up reset. Both oscillators must run
+throughout it.
 
 Switch time
 -----------
 
-A switch starts when the select register changes and ends at the first rising edge of the new source at the switch
-output. The old side sees the change after two of its periods, because the select register is clocked by the old
-source, and drops its enable half a period later. The new side then needs two or three of its periods to see that
-enable off, half a period to raise its own enable and half a period to its first rising edge. In the table, the first
-figure holds when no synchronizer stage goes metastable, as in a simulation without delays. The figure in parentheses
-allows one more period for each synchronizer.
+A switch starts at the edge of hold_req and ends at the first rising edge of the new source at the switch output.
+The old side sees hold_req after two of its periods and drops its enable half a period later, passing the turn. The
+new side then needs two of its periods to see the turn, half a period to raise its own enable and half a period to its
+first rising edge. In the table, the first figure holds when no synchronizer stage goes metastable, as in a
+simulation without delays. The figure in parentheses allows one more period for each synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -559,35 +563,40 @@ allows one more period for each synchronizer.
      - Total
      - Longest clock gap
    * - clk_full to clk_hold
-     - 2 x 8.51 + 4.26 = 21.3 ns (30 ns)
+     - 8.51 to 17.02 + 4.26 = 12.8 to 21.3 ns (29.8 ns)
      - 20 to 40 + 10 + 10 = 40 to 60 ns (80 ns)
-     - 61 to 81 ns (110 ns)
+     - 52.8 to 81.3 ns (109.8 ns)
      - 64 ns (85 ns)
    * - clk_hold to clk_full
-     - 2 x 20 + 10 = 50 ns (70 ns)
-     - 8.51 to 17.02 + 4.26 + 4.26 = 17 to 26 ns (34 ns)
-     - 67 to 76 ns (105 ns)
+     - 20 to 40 + 10 = 30 to 50 ns (70 ns)
+     - 8.51 to 17.02 + 4.26 + 4.26 = 17 to 25.5 ns (34 ns)
+     - 47 to 75.5 ns (104 ns)
      - 36 ns (45 ns)
 
-Both directions complete within the limit of six clk_hold cycles (120 ns), counted from the change of the select
-register. Before that change, the hold_req synchronizer and the select register take two to three core cycles, or
-more while the switch is busy with the previous switch or a core reset. Both oscillators must run during a switch.
+Both directions complete within the limit of six clk_hold cycles (120 ns), counted from the edge of hold_req, also
+with one more period for each synchronizer. A change of hold_req during a switch does not lengthen it: the switch in
+progress completes, and the side that now has the turn sees the new level of hold_req through a synchronizer that
+has been following hold_req all the while, so the next switch takes no longer than the table counts from the new
+edge. Both oscillators must run during a switch.
 
 Switch after a core reset
 -------------------------
 
-A core reset moves the switch to clk_full by a hand-over between the sides. The hold side sees rst_core_n through a
-synchronizer of its own and turns its enable off. The full side sees the hold side's synchronized reset through its
-own synchronizer and, while it does, treats the selection as clk_full, so it raises its enable once it has seen the
-hold enable off. The hold side stays forced off until it has seen, through a further synchronizer, that the full side
-has ended this forcing. The select side holds sel at clk_full while it sees the core reset, and after the release it
-keeps sel there until it sees the end of the hand-over through one more synchronizer.
+A core reset moves the switch to clk_full by a four-phase handshake between the sides, which works for a reset of
+any length:
 
-A switch starts when sel changes, so the switch that hold_req asks for after a core reset starts only when the
-hand-over has ended. From that change it is an ordinary switch, and it completes within six clk_hold cycles. If sel
-followed hold_req as soon as the core left reset, the switch could start while the hold side was still forced off.
-It would then wait for the hand-over, and with one more period allowed for each synchronizer it could take about
-140 ns from the change of sel.
+#. The hold side sees rst_core_n low through a synchronizer of its own, drops its enable and raises
+   hold_force_req on its next falling edge. From the edge after, it sets hold_token to 0.
+#. The full side sees hold_force_req through a synchronizer and is forced: it raises full_force_ack, copies the
+   hold token into its own, which gives it the turn, and turns its enable on once it sees the hold enable off.
+#. Once rst_core_n has risen and the hold side sees full_force_ack high, it lowers hold_force_req.
+#. The full side sees hold_force_req low, lowers full_force_ack and is no longer forced. It has the turn, since both
+   tokens are 0, and passes it at once if hold_req is high.
+#. The hold side stays forced off until it sees full_force_ack low, so it is forced over the whole time in which the
+   full side is. After that it takes the turn that the full side passed, if any.
+
+The forcing also brings the tokens to a known value, so the first core reset after power-up ends with the switch in
+a known state, in four-state simulation too.
 
 With hold_req high through a core reset, the core clock returns to clk_hold after the release of rst_core_n in these
 steps, when no synchronizer stage goes metastable.
@@ -595,20 +604,18 @@ steps, when no synchronizer stage goes metastable.
 =====  ==========================================================================  =================
 Step   Work                                                                        Time
 =====  ==========================================================================  =================
-1      the hold side sees the release, two clk_hold stages                         20 to 40 ns
-2      the full side ends its forcing, two clk_full stages within one clk_hold     40 ns
-       period, and the hold side sees that, two clk_hold stages
-3      the select side sees the end of the hand-over, two clk_full stages, and     17.02 to 25.53 ns
-       sel changes in the next cycle
-4      the switch, up to the first clk_hold rising edge at the switch output       55 to 81 ns
+1      the hold side sees the release, two clk_hold stages, and lowers             30 to 50 ns
+       hold_force_req on its next falling edge
+2      the full side sees that, two clk_full stages, lowers full_force_ack on      21.3 to 29.8 ns
+       its next falling edge and passes the turn one period later
+3      the hold side sees full_force_ack low and the turn, two clk_hold stages,    40 to 60 ns
+       turns its enable on and reaches its first rising edge
 =====  ==========================================================================  =================
 
-The hand-over ends on a clk_hold rising edge 60 to 80 ns after the release. Steps 3 and 4 together take exactly four
-or five clk_hold periods (80 or 100 ns), because the hold side samples the full enable on its own edges. The switch
-therefore completes 140 to 180 ns after the release of rst_core_n. The testbench measured 168.65 ns, that is, a
-release seen by the hold side after 28.65 ns, the hand-over ended at 68.65 ns, and the first clk_hold edge 100 ns
-later. Each synchronizer stage that goes metastable can add one period of its clock, which bounds the time from the
-release at about 290 ns.
+The switch therefore completes 100 to 140 ns after the release of rst_core_n; each synchronizer stage that goes
+metastable can add one period of its clock, which bounds the time from the release at about 190 ns. A switch to
+clk_full forced by the assertion of a core reset takes at most 76 ns from the assertion without metastability (104 ns
+with it), as a switch from clk_hold to clk_full does from hold_req.
 
 Test clock multiplexers and clk_cfg
 -----------------------------------
@@ -657,12 +664,13 @@ Clock-domain crossings
 Data never crosses between clk_fab and the other clocks. The only asynchronous crossings are these, and each goes
 through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``):
 
-* hold_req, into the select side of the clock switch,
+* hold_req, into each side of the clock switch,
 * the release of rst_core_n into the core and of rst_fab_n into the fabric stages,
-* both edges of rst_core_n into each side of the clock switch and into STATUS.CORE_RESET, which has its own
+* both edges of rst_core_n into the hold side of the clock switch and into STATUS.CORE_RESET, which has its own
   synchronizer because the core reset is asserted without a clock and may not reach a register's data input,
 * both edges of rst_cfg_n into clk_core,
-* the select register, the enables and the reset hand-over signals between the sides of the clock switch.
+* the enables, the turn tokens and the forcing handshake between the sides of the clock switch, and the enables
+  into the core side, which drives hold_ack.
 
 The timing exceptions on these crossings are given in Constraints.
 
@@ -678,9 +686,9 @@ clears. No port accepts a transfer while the logic behind it is in reset.
 
 rst_core_n clears the core, the sequencer, the slots, the output buffer and the event counters, and resets the core
 copy of the member table to the reset table. The core reset is asserted at once and released at the second clk_core
-rising edge after rst_core_n rises. rst_core_n also forces the clock switch to clk_full through its own synchronizers
-in clk_hold and clk_full, so clk_core and clk_cfg keep running through a core reset. After the release the switch
-follows hold_req again once the hand-over has ended (see Switch after a core reset). The core leaves reset with the
+rising edge after rst_core_n rises. rst_core_n also forces the clock switch to clk_full through the switch's own
+synchronizers in clk_hold and clk_full, so clk_core and clk_cfg keep running through a core reset. After the release
+the switch follows hold_req again once the forcing handshake has ended (see Switch after a core reset). The core leaves reset with the
 flush request raised, as described below.
 
 rst_cfg_n restores the registers to their reset values and clears CTRL.ENABLE. It is not applied to the register
@@ -719,14 +727,15 @@ Each reset must stay low long enough to clear every clock, pipeline and handshak
 clock that it must clear. Each synchronizer term counts two periods of its clock.
 
 rst_core_n must reach the switch through its clk_hold synchronizer, let the forced switch to clk_full complete, and
-let the core side see the switch settled on clk_full before the release.
+let STATUS.CORE_RESET and the core reset synchronizer see the reset on clk_full before the release. The switch's
+forcing handshake itself completes for a reset of any length.
 
 ====================================================================  ==========================  =======
 Step                                                                  Clock                       Time
 ====================================================================  ==========================  =======
 hold side of the switch sees the reset, 2 stages                      clk_hold, 20 ns             40 ns
 forced switch to clk_full completes, at most 6 clk_hold cycles        clk_hold, 20 ns             120 ns
-core side sees the switch settled and selects clk_full, 2 stages      clk_core, slowest 20 ns     40 ns
+core reset synchronizers see the reset, 2 stages                      clk_core, slowest 20 ns     40 ns
 minimum low time of rst_core_n                                                                    200 ns
 ====================================================================  ==========================  =======
 
@@ -1173,8 +1182,8 @@ These are the only exceptions. No path has a multicycle, and no other path is cu
        each crossing within the cycles that the reset and switch sequences count for it.
    * - set_max_delay 4.0 -ignore_clock_latency, and set_false_path -hold
      - to the first stage of every synchronizer in the clock switch
-     - The select, the two enables and the reset hand-over cross between clk_full, clk_hold and clk_core through
-       these synchronizers. The bound keeps a switch within the cycles counted in Switch time.
+     - hold_req, the two enables, the turn tokens and the forcing handshake cross between clk_full, clk_hold and
+       clk_core through these synchronizers. The bound keeps a switch within the cycles counted in Switch time.
    * - set_sense -stop_propagation for clk_full and clk_hold
      - functional input of the core test multiplexer, full and hold
      - Each mode times the core tree from clk_core alone, as described above.
@@ -1432,20 +1441,20 @@ simulation without delays.
      - at least 4.25 ns
      - 4.255 ns
      - switch
-   * - longest switch, from the change of hold_req, RTL
-     - at most 3 core cycles plus 6 clk_hold cycles
+   * - longest switch, from the edge of hold_req, RTL
+     - at most 6 clk_hold cycles (120 ns)
      - 132.9 ns
      - switch
    * - switch to clk_hold after a core reset, from the release of rst_core_n, RTL
-     - 140 to 180 ns
+     - 100 to 140 ns
      - 168.65 ns
      - resets_together
    * - shortest switched clock phase, slow, typical and fast
      - at least 4.25 ns
      - to be measured
      - switch netlist simulation
-   * - switch completion time, from the change of the select register
-     - at most 6 clk_hold cycles
+   * - switch completion time, from the edge of hold_req, slow, typical and fast
+     - at most 6 clk_hold cycles (120 ns)
      - to be measured
      - switch netlist simulation
    * - power at the sustained workload

@@ -67,7 +67,7 @@ export PLACE_DENSITY = 0.60
 # little left to do.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 
 # test_mode selects the clocks ahead of the port budgets' reference pins,
 # where the metrics' report_checks -from never ends.

@@ -39,8 +39,9 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "dire
 
 # The switch's synchronizers in each input clock's domain get a buffer of
 # their own on that clock, so that each clock port drives at most the
-# Liberty fanout limit of 8: clk_hold had ten loads, clk_full eight. The
-# enable registers and gates stay on the port.
+# Liberty fanout limit of 8: clk_hold has 14 loads in the switch, clk_full
+# 12. The enable, token and handshake registers and the gates stay on the
+# port.
 foreach {port domain} {clk_hold hold clk_full full} {
   set loads [get_pins u_switch.u_${domain}_*/CLK]
   set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 -buffer_name ${port}_sync_buffer]

@@ -8,35 +8,43 @@ module dre_clock_switch (
   output reg  hold_ack
 );
 
-  wire full_sel;
-  wire full_hold_seen;
-  wire full_force_n;
-  wire full_force;
-  wire en_full_next;
-  reg  en_full;
-
-  wire hold_sel;
-  wire hold_full_seen;
-  wire hold_reset_n;
-  wire hold_full_force_n;
-  wire hold_force;
-  wire en_hold_next;
-  reg  en_hold;
-
-  wire core_hold_req;
-  wire core_full_seen;
-  wire core_hold_seen;
-  wire core_reset_n;
-  wire core_force_n;
-  wire settled_full;
-  wire settled_hold;
-  wire settled;
-  wire idle;
-  reg  sel;
+  // The two sides pass a turn between them. The full side has the turn while
+  // full_token equals hold_token, the hold side while they differ. Each side
+  // sees the other's token, the other's enable and hold_req through
+  // synchronizers in its own clock, and changes its own registers on its own
+  // falling edge. A side that has the turn and whose synchronized hold_req
+  // asks for the other source drops its enable and passes the turn in the
+  // same edge, and the passed turn is never taken back. A side turns its
+  // enable on only while it has the turn and sees the other enable off.
 
   // hold side
-  // a core reset turns the hold source off and lets the full side take over,
-  // so the core clock keeps running through the reset
+  wire hold_reset_n;
+  wire hold_req_seen;
+  wire hold_turn_seen;
+  wire hold_full_seen;
+  wire hold_ack_seen;
+  wire hold_forced;
+  wire hold_turn;
+  reg  hold_force_req;
+  reg  hold_token;
+  reg  en_hold;
+
+  // full side
+  wire full_req_seen;
+  wire full_force_seen;
+  wire full_turn_seen;
+  wire full_hold_seen;
+  wire full_forced;
+  wire full_turn;
+  reg  full_force_ack;
+  reg  full_token;
+  reg  en_full;
+
+  // select side
+  wire core_full_seen;
+  wire core_hold_seen;
+
+  // hold side
   dre_sync u_hold_reset (
     .clk   (clk_hold),
     .rst_n (1'b1),
@@ -44,18 +52,18 @@ module dre_clock_switch (
     .q     (hold_reset_n)
   );
 
-  dre_sync u_hold_full_force (
+  dre_sync u_hold_req (
     .clk   (clk_hold),
     .rst_n (1'b1),
-    .d     (full_force_n),
-    .q     (hold_full_force_n)
+    .d     (hold_req),
+    .q     (hold_req_seen)
   );
 
-  dre_sync u_hold_sel (
+  dre_sync u_hold_turn (
     .clk   (clk_hold),
     .rst_n (1'b1),
-    .d     (sel),
-    .q     (hold_sel)
+    .d     (full_token),
+    .q     (hold_turn_seen)
   );
 
   dre_sync u_hold_full_seen (
@@ -65,26 +73,61 @@ module dre_clock_switch (
     .q     (hold_full_seen)
   );
 
-  assign hold_force = !hold_reset_n || !hold_full_force_n;
-  assign en_hold_next = hold_sel && !hold_force && !hold_full_seen;
+  dre_sync u_hold_ack (
+    .clk   (clk_hold),
+    .rst_n (1'b1),
+    .d     (full_force_ack),
+    .q     (hold_ack_seen)
+  );
+
+  // A core reset forces the hold side off and the full side on, by a
+  // four-phase handshake that works for a reset of any length: the hold side
+  // raises hold_force_req when it sees the reset, and lowers it once the reset
+  // has ended and it sees the full side's acknowledge. The hold side stays
+  // forced off until it sees the acknowledge low again, so it is forced over
+  // the whole time in which the full side is.
+  assign hold_forced = !hold_reset_n || hold_force_req || hold_ack_seen;
+  assign hold_turn = hold_token != hold_turn_seen;
 
   always @(negedge clk_hold) begin
-    en_hold <= en_hold_next;
+    hold_force_req <= !hold_reset_n || (hold_force_req && !hold_ack_seen);
+  end
+
+  // While forced, the hold side gives up the turn by setting its token to 0,
+  // from the edge after the one that raised hold_force_req, so that the full
+  // side sees the request before it sees the token change.
+  always @(negedge clk_hold) begin
+    if (hold_force_req || hold_ack_seen) begin
+      hold_token <= 1'b0;
+    end else if (!hold_forced && hold_turn && !hold_req_seen) begin
+      hold_token <= hold_turn_seen;
+    end
+  end
+
+  always @(negedge clk_hold) begin
+    en_hold <= !hold_forced && hold_turn && hold_req_seen && !hold_full_seen;
   end
 
   // full side
+  dre_sync u_full_req (
+    .clk   (clk_full),
+    .rst_n (1'b1),
+    .d     (hold_req),
+    .q     (full_req_seen)
+  );
+
   dre_sync u_full_force (
     .clk   (clk_full),
     .rst_n (1'b1),
-    .d     (hold_reset_n),
-    .q     (full_force_n)
+    .d     (hold_force_req),
+    .q     (full_force_seen)
   );
 
-  dre_sync u_full_sel (
+  dre_sync u_full_turn (
     .clk   (clk_full),
     .rst_n (1'b1),
-    .d     (sel),
-    .q     (full_sel)
+    .d     (hold_token),
+    .q     (full_turn_seen)
   );
 
   dre_sync u_full_hold_seen (
@@ -94,11 +137,27 @@ module dre_clock_switch (
     .q     (full_hold_seen)
   );
 
-  assign full_force = !full_force_n;
-  assign en_full_next = (!full_sel || full_force) && !full_hold_seen;
+  assign full_forced = full_force_seen || full_force_ack;
+  assign full_turn = full_token == full_turn_seen;
 
   always @(negedge clk_full) begin
-    en_full <= en_full_next;
+    full_force_ack <= full_force_seen;
+  end
+
+  // While forced, the full side takes the turn by copying the hold token.
+  always @(negedge clk_full) begin
+    if (full_forced) begin
+      full_token <= full_turn_seen;
+    end else if (full_turn && full_req_seen) begin
+      full_token <= !full_turn_seen;
+    end
+  end
+
+  // Forced, the full side runs once it sees the hold enable off, with or
+  // without the turn: the hold side is forced off until the full side's
+  // forcing has ended.
+  always @(negedge clk_full) begin
+    en_full <= !full_hold_seen && (full_forced || (full_turn && !full_req_seen));
   end
 
   // output gating
@@ -155,14 +214,7 @@ module dre_clock_switch (
     .Y (clk_out)
   );
 
-  // select side on the core clock
-  dre_sync u_core_hold_req (
-    .clk   (clk_core),
-    .rst_n (1'b1),
-    .d     (hold_req),
-    .q     (core_hold_req)
-  );
-
+  // select side
   dre_sync u_core_full_seen (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -177,38 +229,8 @@ module dre_clock_switch (
     .q     (core_hold_seen)
   );
 
-  dre_sync u_core_reset (
-    .clk   (clk_core),
-    .rst_n (1'b1),
-    .d     (rst_core_n),
-    .q     (core_reset_n)
-  );
-
-  dre_sync u_core_force (
-    .clk   (clk_core),
-    .rst_n (1'b1),
-    .d     (hold_full_force_n),
-    .q     (core_force_n)
-  );
-
-  assign settled_full = core_full_seen && !core_hold_seen;
-  assign settled_hold = core_hold_seen && !core_full_seen;
-  assign settled = sel ? settled_hold : settled_full;
-
-  // sel waits for the reset hand-over to end as well, because a hold side
-  // still forced off would otherwise stretch the next switch past its limit
-  assign idle = settled && core_reset_n && core_force_n;
-
   always @(posedge clk_core) begin
-    if (!core_reset_n && settled_full) begin
-      sel <= 1'b0;
-    end else if (idle) begin
-      sel <= core_hold_req;
-    end
-  end
-
-  always @(posedge clk_core) begin
-    hold_ack <= settled_hold;
+    hold_ack <= core_hold_seen && !core_full_seen;
   end
 
 endmodule

@@ -12,7 +12,7 @@ bench=$root/tests/switch_tb.v
 
 # The RTL and a hierarchical netlist keep the switch module. A flat netlist
 # is regrouped for Icarus (scripts/group_netlist.tcl), and the probes then
-# follow the new paths of the select and enable registers and the output NAND.
+# follow the new paths of the enable registers and the output NAND.
 hierarchical=0
 if grep -q '^[[:space:]]*module[[:space:]][[:space:]]*dre_clock_switch\b' $design; then
   hierarchical=1
@@ -35,7 +35,6 @@ run() {
   if [ $hierarchical -eq 1 ]; then
     [ -z "$sdf" ] || fail "SDF needs a flat netlist"
     probe_out=dut.u_switch.clk_out
-    probe_sel=dut.u_switch.sel
     probe_en_full=dut.u_switch.en_full
     probe_en_hold=dut.u_switch.en_hold
   else
@@ -47,14 +46,12 @@ run() {
     design=$work/netlist.v
     register='sg13g2_s?df[a-z0-9_]*'
     cell_path probe_out out_nand 'sg13g2_nand2_[0-9]+' Y
-    cell_path probe_sel 'sel([$].*)?' "$register" Q
     cell_path probe_en_full 'en_full([$].*)?' "$register" Q
     cell_path probe_en_hold 'en_hold([$].*)?' "$register" Q
   fi
 
   {
     echo "\`define SWITCH_OUT $probe_out"
-    echo "\`define SWITCH_SEL $probe_sel"
     echo "\`define SWITCH_EN_FULL $probe_en_full"
     echo "\`define SWITCH_EN_HOLD $probe_en_hold"
     [ -n "$sdf" ] && echo "\`define SDF_FILE \"$work/annotate.sdf\""

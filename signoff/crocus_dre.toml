@@ -48,13 +48,13 @@ reason = "registers are word-addressed and no writable field lies above bit 15"
 [[crossing]]
 scheme = "synchroniser"
 from = ["hold_req"]
-to = ["u_switch.u_core_hold_req.stage1"]
-reason = "request from the hold-up supervisor, two stages in the switched clock"
+to = ["u_switch.u_full_req.stage1", "u_switch.u_hold_req.stage1"]
+reason = "request from the hold-up supervisor, two stages in clk_full and two in clk_hold"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n", "u_core_status.stage1", "u_switch.u_core_reset.stage1", "u_switch.u_hold_reset.stage1"]
+to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n", "u_core_status.stage1", "u_switch.u_hold_reset.stage1"]
 reason = "asserted asynchronously, released through a synchronizer in each clock that it resets"
 
 [[crossing]]
@@ -72,10 +72,6 @@ reason = "asserted asynchronously, released through a synchronizer in clk_fab"
 # clock switch
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch.en_full", "u_switch.en_hold", "u_switch.sel"]
-reason = "each enable and the select are seen by the other clock through two stages before its own enable rises"
+from = ["u_switch.en_full", "u_switch.en_hold", "u_switch.full_token", "u_switch.hold_token", "u_switch.hold_force_req", "u_switch.full_force_ack"]
+reason = "each side sees the other's enable, turn token and forcing handshake through two stages in its own clock before its own enable rises"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_switch.u_full_force.q", "u_switch.u_hold_full_force.q", "u_switch.u_hold_reset.q"]
-reason = "the switch's reset is passed between its clocks, asserted at once and released through a synchronizer in each"

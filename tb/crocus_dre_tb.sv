@@ -705,16 +705,13 @@ module crocus_dre_tb;
           request = t_core_reset_assert;
           by_reset = 1'b1;
         end
-        if (t_source_change > request) begin
-          request = t_source_change;
-          by_reset = 1'b0;
-        end
         taken = rise - request;
-        // six clk_hold cycles from the select register, which follows its request by up to six cycles of the old clock
-        limit = 6.0 * period_hold + 6.0 * ((source == SOURCE_HOLD) ? period_hold : period_full);
-        // a core reset reaches the switch through its own synchronizers in clk_hold and clk_full first
+        // six clk_hold cycles from the edge of hold_req, whatever the switch was doing when it came
+        limit = 6.0 * period_hold;
+        // a core reset reaches the switch through its own synchronizers in clk_hold and clk_full first, and the
+        // return to clk_hold after the release waits for the forcing handshake to end: ten clk_hold cycles
         if (by_reset) begin
-          limit = limit + 4.0 * period_hold + 2.0 * period_full;
+          limit = (edge_source == SOURCE_HOLD) ? 10.0 * period_hold : 6.0 * period_hold;
           if (taken > switch_reset_max) begin
             switch_reset_max = taken;
           end
@@ -741,11 +738,11 @@ module crocus_dre_tb;
         if (edge_source == SOURCE_FULL && gap < gap_full_min) begin
           gap_full_min = gap;
         end
-        // hold_req high through a core reset: 140 to 180 ns from the release without metastable stages
+        // hold_req high through a core reset: 100 to 140 ns from the release without metastable stages
         if (clear && by_reset && edge_source == SOURCE_HOLD && hold_req && t_hold_req_rise < t_core_reset_assert) begin
           reset_returns++;
-          if (taken < 139.5 || taken > 180.5) begin
-            fail($sformatf("return to clk_hold %0.3f ns after the release of rst_core_n, outside 140 to 180 ns", taken));
+          if (taken < 99.5 || taken > 140.5) begin
+            fail($sformatf("return to clk_hold %0.3f ns after the release of rst_core_n, outside 100 to 140 ns", taken));
           end
           if (taken < switch_reset_min) begin
             switch_reset_min = taken;
@@ -3167,7 +3164,7 @@ module crocus_dre_tb;
       hold_req = 1'b0;
       #($urandom_range(400, 700));
     end
-    // core resets with hold_req high, released at random phases, each back on clk_hold 140 to 180 ns later
+    // core resets with hold_req high, released at random phases, each back on clk_hold 100 to 140 ns later
     for (int n = 0; n < 4; n++) begin
       hold_req = 1'b1;
       #($urandom_range(400, 800));

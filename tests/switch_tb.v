@@ -131,7 +131,6 @@ module switch_tb;
 `endif
 
   wire switch_out = `SWITCH_OUT;
-  wire sel = `SWITCH_SEL;
   wire en_full = `SWITCH_EN_FULL;
   wire en_hold = `SWITCH_EN_HOLD;
 
@@ -262,49 +261,63 @@ module switch_tb;
     port_edge = $realtime;
   end
 
-  // completion: the first switch output edge from the new source after sel changes
-  reg pending = 1'b0;
-  reg target;
-  real sel_time;
+  // completion: the first switch output edge from the new source, counted
+  // from the last edge of hold_req toward that source
+  real request_rise = 0.0;
+  real request_fall = 0.0;
   real completion;
   real max_completion = 0.0;
+  real max_to_hold = 0.0;
+  real max_to_full = 0.0;
+  integer source = 0;
+  integer edge_source;
   integer to_hold = 0;
   integer to_full = 0;
 
-  always @(sel) begin
-    if (checking) begin
-      if (sel !== 1'b0 && sel !== 1'b1) begin
-        error("sel unknown");
-      end
-      if (pending) begin
-        error("sel changed before the previous switch completed");
-      end
-      pending = 1'b1;
-      target = sel;
-      sel_time = $realtime;
+  always @(hold_req) begin
+    if (hold_req) begin
+      request_rise = $realtime;
+    end else begin
+      request_fall = $realtime;
     end
   end
 
   always @(posedge switch_out) begin
-    if (pending) begin
-      if ((target && en_hold === 1'b1 && en_full === 1'b0) || (!target && en_full === 1'b1 && en_hold === 1'b0)) begin
-        pending = 1'b0;
-        completion = $realtime - sel_time;
-        if (completion > max_completion) begin
-          max_completion = completion;
+    if (en_hold === 1'b1 && en_full === 1'b0) begin
+      edge_source = 2;
+    end else if (en_full === 1'b1 && en_hold === 1'b0) begin
+      edge_source = 1;
+    end else begin
+      edge_source = 0;
+      if (checking) begin
+        error("switch output rose with no single enable on");
+      end
+    end
+    if (checking && edge_source != 0 && source != 0 && edge_source != source) begin
+      completion = $realtime - ((edge_source == 2) ? request_rise : request_fall);
+      if (completion > max_completion) begin
+        max_completion = completion;
+      end
+      if (edge_source == 2) begin
+        to_hold = to_hold + 1;
+        if (completion > max_to_hold) begin
+          max_to_hold = completion;
         end
-        if (target) begin
-          to_hold = to_hold + 1;
-        end else begin
-          to_full = to_full + 1;
-        end
-        if (completion > MAX_COMPLETION) begin
-          errors = errors + 1;
-          if (errors <= 30) begin
-            $display("ERROR %0.3f ns: switch took %0.3f ns from sel", $realtime, completion);
-          end
+      end else begin
+        to_full = to_full + 1;
+        if (completion > max_to_full) begin
+          max_to_full = completion;
         end
       end
+      if (completion > MAX_COMPLETION) begin
+        errors = errors + 1;
+        if (errors <= 30) begin
+          $display("ERROR %0.3f ns: switch took %0.3f ns from hold_req", $realtime, completion);
+        end
+      end
+    end
+    if (edge_source != 0) begin
+      source = edge_source;
     end
   end
 
@@ -599,8 +612,8 @@ module switch_tb;
       $display("ERROR: %0d sectors during the pulses and %0d during the steady switches", pulse_sectors, steady_sectors);
       errors = errors + 1;
     end
-    if (pending) begin
-      error("a switch never completed");
+    if (source != (hold_req ? 2 : 1)) begin
+      error("the switch output did not end on the requested source");
     end
 
     $display("switches to hold %0d, to full %0d, sectors %0d, words checked %0d",
@@ -608,6 +621,8 @@ module switch_tb;
     $display("FIGURE switch_min_high_ns %0.4f at %0.3f ns", min_high, min_high_time);
     $display("FIGURE switch_min_low_ns %0.4f at %0.3f ns", min_low, min_low_time);
     $display("FIGURE switch_max_completion_ns %0.3f", max_completion);
+    $display("FIGURE switch_max_to_hold_ns %0.3f", max_to_hold);
+    $display("FIGURE switch_max_to_full_ns %0.3f", max_to_full);
     $display("FIGURE clk_core_out_min_high_ns %0.4f", port_min_high);
     $display("FIGURE clk_core_out_min_low_ns %0.4f", port_min_low);
     if (errors == 0) begin
