@@ -103,8 +103,9 @@ Units
      - clock switch, test clock muxes, clk_cfg gate, forwarded clock, synchronizers
      - 100
 
-The units add up to about 21,600 synthesized cells, of which about 6,400 are flip-flops. Placement repair, hold
-buffers at the SRAM inputs, tie cells and the clock tree bring this to about 30,000 placed cells. The GF(2\ :sup:`8`)
+The estimates add up to about 21,600 synthesized cells, of which about 6,400 are flip-flops, and placement repair,
+hold buffers at the SRAM inputs, tie cells and the clock tree were to bring this to about 30,000 placed cells. The
+estimate was low; Size from synthesis gives the corrected plan. The GF(2\ :sup:`8`)
 multiplier (``dre_gf_mul``) and the SRAM wrapper (``dre_sram_2p``) are used inside the slices.
 
 The SRAM is RM_IHPSG13_2P_512x32_c2_bm_bist. Macro k of a bank holds bits [32k+31:32k] of every word, that is bytes
@@ -116,6 +117,84 @@ eight macros are therefore ``u_slice0/bank_p/memory`` to ``u_slice3/bank_q/memor
 write_enable, write_address, write_data, read_enable, read_address and read_data. Both macro ports take the core clock.
 Port A is enabled only for a write (A_MEN and A_WEN from write_enable, A_REN low) and port B only for a read (B_MEN and
 B_REN from read_enable, B_WEN low).
+
+Size from synthesis
+-------------------
+
+The estimate in the table of units was low. Synthesis of the full-size RTL gives about twice the estimated number of
+cells, and the layout about one and a half times the planned 30,000 placed cells. The estimate is corrected here from
+the synthesis report by unit in runs record synthesis-units-1, which also holds a synthesis at RECON_COLUMNS = 8. The
+outline was sized from the synthesized netlist (see Outline), but the cell counts of the slices and the regions in
+Macro field rest on the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 20 22
+
+   * - Unit
+     - Estimate
+     - Synthesized, 16 columns
+     - Synthesized, 8 columns
+     - Where the estimate was low
+   * - register block
+     - 1,600
+     - 2,401
+     - 2,385
+     - 16 coefficient sets and the member table as flip-flops with their write enables
+   * - event counters
+     - 400
+     - 523
+     - 513
+     -
+   * - descriptor input
+     - 800
+     - 1,289
+     - 1,289
+     - four 64-bit queue entries
+   * - sequencer
+     - 2,300
+     - 3,661
+     - 3,665
+     - retire queue with a, b and tag per slot
+   * - completion front
+     - 5,100
+     - 13,329
+     - 13,274
+     - 128 beat counters and the two bitmaps with their update and select logic, about 2.6 times the estimate
+   * - bank slice, each of four
+     - 2,300
+     - 3,396 to 3,459
+     - 2,677 to 2,751
+     - read-modify-write forwarding muxes on 2 x 32 bits
+   * - readout
+     - 600
+     - 331
+     - 353
+     -
+   * - output buffer
+     - 1,200
+     - 5,616
+     - 5,616
+     - six 138-bit entries with a shift-or-hold mux each, about 4.7 times the estimate
+   * - fabric stages
+     - 300
+     - 288
+     - 288
+     -
+   * - clocks and resets
+     - 100
+     - 66
+     - 66
+     -
+
+The per-unit figures come from the flat synthesis with ABC run once per unit (41,184 cells in all at 16 columns,
+38,290 at 8); the flow's flat synthesis of the same RTL gives 42,261 cells, of which 6,734 are flip-flops and 8,928
+are buffers that ABC inserts and the floorplan removes, and 39,851 at 8 columns. Going from 16 to 8 columns takes
+2,410 cells out of the flat synthesis, about 6% of the block, almost all from the four slices, and raises the cycles
+per sector from 224 to 256 (bench run workload with the parameter set to 8). These figures are of the RTL before the
+clock switch was changed to count from hold_req, which changed a few dozen cells. The corrected plan is therefore
+about 42,300 synthesized cells and, with placement repair, hold buffers, tie cells, scan and the clock tree, about
+45,000 placed cells.
 
 Unit connections
 ----------------
@@ -437,29 +516,27 @@ freeing the slot.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 22 18 20
+   :widths: 25 25 30 20
 
    * - RECON_COLUMNS
      - Read-port cycles per word
      - Cycles per sector, six survivors
      - Drain latency
-     - Synthesized cells
    * - 16
      - 1
      - 224
      - 7 cycles
-     - to be measured
    * - 8
      - 2
      - 256
      - 8 cycles
-     - to be measured
 
 RECON_COLUMNS is 16 because of the throughput goal. At most 224 cycles per sector with six survivors leaves exactly
 one read-port cycle for each readout word, since the 192 ingest beats and the 32 readout words take 224 cycles
 between them. At 8 columns the readout words take 64 cycles and a sector takes 256. A column is two
 GF(2\ :sup:`8`) multipliers of about 150 cells each and an 8-bit XOR, about 300 cells (estimate), so the eight columns
-that 16 adds cost about 2,400 cells, about a tenth of the block.
+that 16 adds cost about 2,400 cells; synthesis measured 2,410, about 6% of the block. The cells of a synthesis at each setting
+are given in runs record synthesis-units-1.
 
 Clocks and modes
 ================
@@ -817,23 +894,25 @@ Floorplan
 Outline
 -------
 
-The outline is a 3:2 rectangle with its long side east-west, sized from the first full-size synthesis for 52%
-utilization of the core at the floorplan.
+The outline is a 3:2 rectangle with its long side east-west, sized for 52% utilization of the core at the floorplan
+from the synthesis of the timing-fixed RTL. The first full-size synthesis, with 0.554 mm\ :sup:`2` of standard cells,
+gave a core about 1% smaller.
 
 ==================================================================  ==========================
 Item                                                                Value
 ==================================================================  ==========================
-standard cells after first synthesis, without the ABC buffers       0.554 mm\ :sup:`2`
+standard cells and tie cells at the floorplan                       0.592 mm\ :sup:`2`
 macros, 8 x 685.49 x 219.77 um                                      1.205 mm\ :sup:`2`
-core area, (0.554 + 1.205) / 0.52                                   3.38 mm\ :sup:`2`
-core, 4,706 sites of 0.48 um by 396 rows of 3.78 um                 2,258.88 x 1,496.88 um
+core area, (0.592 + 1.205) / 0.52                                   3.456 mm\ :sup:`2`
+core, 4,758 sites of 0.48 um by 400 rows of 3.78 um                 2,283.84 x 1,512.00 um
 core origin in the die                                              (10.08, 11.34) um
-die, exactly 3:2                                                    2,279.04 x 1,519.36 um
+die, exactly 3:2                                                    2,304 x 1,536 um
 ==================================================================  ==========================
 
-The core starts and ends on whole sites and rows. The margin between die and core is 10.08 um on the west and east
-edges, 11.34 um on the south edge and 11.14 um on the north edge. The utilization that each netlist reaches at the
-floorplan is listed with the measured figures.
+The core starts and ends on whole sites and rows, which gives 3.453 mm\ :sup:`2` and 52.0% at the floorplan. The
+margin between die and core is 10.08 um on the west and east edges, 11.34 um on the south edge and 12.66 um on the
+north edge. The floorplan check reads the utilization that each netlist reaches at the floorplan and holds it within
+two points of 52%, in CI and in every sign-off run.
 
 ::
 
@@ -858,8 +937,8 @@ so the pins of a P macro and its Q partner line up bit for bit. The corridors ru
 Completion data enters them from the east edge and rebuilt data leaves them at the west edge, so no data bit crosses
 the macro field. Over the macros, Metal5 and TopMetal1 carry only the power grid and a few control nets.
 
-The corridors are planned at about 170 um. A slice of about 2,300 cells at the average of 23 um\ :sup:`2` per cell
-needs about 0.054 mm\ :sup:`2`, which is 46% of its 685 x 170 um half of a corridor. Scan flip-flops and repair
+The corridors are planned at about 170 um. A slice of about 3,400 synthesized cells at an average of 16 um\ :sup:`2`
+per cell needs about 0.054 mm\ :sup:`2`, which is 46% of its 685 x 170 um half of a corridor. Scan flip-flops and repair
 buffers add about a fifth, which brings the slice placement density to about 55%.
 
 Rows 2 and 3 (Q0 and Q1 above, P2 and P3 below) stand back to back with a 5 um gap under a placement blockage. The
@@ -878,8 +957,8 @@ Vertical stack                                  Height
 four macro rows, 4 x 219.77 um                  879.08 um
 two corridors, 2 x 170 um                       340 um
 gap between rows 2 and 3                        5 um
-north and south margins, 136.4 um each          272.8 um
-core height                                     1,496.88 um
+north and south margins, 143.96 um each         287.92 um
+core height                                     1,512.00 um
 ==============================================  ============
 
 ==============================================  ============
@@ -887,14 +966,14 @@ Horizontal stack                                Width
 ==============================================  ============
 two macro columns, 2 x 685.49 um                1,370.98 um
 spine                                           70.03 um
-west region                                     408.96 um
-east region                                     408.91 um
-core width                                      2,258.88 um
+west region                                     421.44 um
+east region                                     421.39 um
+core width                                      2,283.84 um
 ==============================================  ============
 
-The field is centred in the core, so the 818 um beside it is split evenly between the west region (registers,
-descriptor input, sequencer, readout, output buffer and event counters, about 6,900 cells) and the east region
-(completion front and command port, about 5,100 cells).
+The field is centred in the core, so the 842.83 um beside it is split evenly between the west region (registers,
+descriptor input, sequencer, readout, output buffer and event counters, about 6,900 cells estimated) and the east
+region (completion front and command port, about 5,100 cells estimated).
 
 Spine and fabric bus
 --------------------
@@ -1019,27 +1098,29 @@ SRAM timing and the early SRAM clock
 ------------------------------------
 
 The SRAM clock pins hang on their own branch of the core tree, ahead of the register mean. The planned advance is
-about 0.8 ns. The tree builder balances the branch by itself, and on the first tree runs it put the SRAM clock pins
-1.4 to 1.7 ns ahead of the registers. At the slow corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold
-for 1.0 ns after the clock (0.40 ns fast) while its setup time is negative.
+about 0.8 ns. The tree builder balances the branch by itself, and the project's clock report gives the advance of
+every SRAM clock pin on the final layout, at every mode and corner, as a reported figure without a limit. At the slow
+corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold for 1.0 ns after the clock (0.40 ns fast) while its
+setup time is negative.
 
-==========================================================  ==============  ==============
-Read path, DOUT into the old-value register, slow corner     Planned         First trees
-==========================================================  ==============  ==============
-clk_core period                                              8.51 ns         8.51 ns
-setup uncertainty                                            -0.255 ns       -0.255 ns
-SRAM clock advance on the register mean                     +0.8 ns         +1.4 ns
-read access, CLK to DOUT                                     -6.56 ns        -6.56 ns
-left for setup, derates and DOUT wiring                      2.495 ns        3.095 ns
-setup, 5% derates and wiring (estimate)                      about -0.6 ns   about -0.6 ns
-slack (estimate)                                             about 1.9 ns    about 2.5 ns
-==========================================================  ==============  ==============
+==========================================================  ==============
+Read path, DOUT into the old-value register, slow corner     Planned
+==========================================================  ==============
+clk_core period                                              8.51 ns
+setup uncertainty                                            -0.255 ns
+SRAM clock advance on the register mean                     +0.8 ns
+read access, CLK to DOUT                                     -6.56 ns
+left for setup, derates and DOUT wiring                      2.495 ns
+setup, 5% derates and wiring (estimate)                      about -0.6 ns
+slack (estimate)                                             about 1.9 ns
+==========================================================  ==============
 
 On the write side, the W register clock arrives one advance after the SRAM clock. With 0.8 ns, the DIN hold of 1.0 ns
 and the 50 ps of uncertainty leave 0.25 ns that each DIN path must provide by its own delay, and the register's
-clock-to-output delay gives most of it. With 1.4 ns or more the advance alone covers the hold. Without any advance, all
-256 DIN bits would need about 1 ns of hold buffering each. The advance is taken from the address and DIN setup paths,
-which are short because their registers sit beside the macros, so 1.7 ns still leaves them about 6.5 ns at full rate.
+clock-to-output delay gives most of it. An advance of more than 1.05 ns would cover the hold alone. Without any
+advance, all 256 DIN bits would need about 1 ns of hold buffering each. The advance is taken from the address and DIN
+setup paths, which are short because their registers sit beside the macros, so even an advance of 1.7 ns, as the
+first clock trees gave (runs record clock-tree-1, superseded), leaves them about 6.5 ns at full rate.
 
 Clock tree
 ----------
@@ -1085,7 +1166,7 @@ Item                                              Target
 insertion delay, core tree, both rates            at most 2.7 ns
 skew over core and clk_cfg registers              at most 0.6 ns
 skew over the fabric stages                       at most 0.5 ns
-SRAM clock pins ahead of the register mean        about 0.8 ns planned, about 1.0 ns built
+SRAM clock pins ahead of the register mean        about 0.8 ns, reported without a limit
 port registers from the mean arrival              within 0.5 ns
 ================================================  ==========================================
 
@@ -1274,12 +1355,13 @@ Scan
 
 There are eight scan chains. The registers are replaced by their scan versions just before the power grid is built,
 and the chains are stitched by position after global placement. Chain 7 holds the 288 fabric registers, which have
-their own tree. Chains 0 to 6 share the core and clk_cfg registers evenly, in seven strips from west to east, and hold
-914 or 915 registers each in the current netlist, which takes about 37 us to shift at 25 MHz. Each chain starts and
-ends at the south edge, where the scan ports are. It climbs the west half of its strip in bands 20 um high and comes
-back down the east half.
+their own tree. Chains 0 to 6 share the core and clk_cfg registers evenly, in seven strips from west to east, so
+their lengths differ by at most one register. Each chain starts and ends at the south edge, where the scan ports are.
+It climbs the west half of its strip in bands 20 um high and comes back down the east half. The scan shift simulation
+counts the registers of every chain on the final netlist, and the integration notes, section Scan, give the lengths
+and the shift time.
 
-These registers are on no chain (38 in the current netlist):
+These registers are on no chain:
 
 * the registers of the clock switch,
 * both stages of every synchronizer,
@@ -1367,109 +1449,92 @@ The models led to these rules of the design:
 The shortest trace of each faulty variant in the Murphi models document is a testbench case.
 
 
-Targets and measured figures
-============================
+Targets
+=======
 
-The figures below come from the runs and are filled in as the runs complete. Figures from the testbench are from RTL
-simulation without delays.
+Each target below is measured by the check or run named beside it. The measured figures are given in the table of
+targets and results in the README and in the run records: for the layout with the current clock switch in runs record
+signoff-5, and for the outline, grid, pins and scan chains, which that change left as they were, also in runs record
+signoff-4. Figures from the testbench come from RTL simulation without delays, and sign-off records them with the
+layout figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 22 16 16
+   :widths: 40 26 34
 
    * - Figure
      - Target or plan
-     - Measured
-     - Run
+     - Measured by
    * - cycles per sector, six survivors
      - at most 224
-     - 224
-     - workload
+     - bench run workload
    * - drain latency
      - at most 8 cycles (7 planned)
-     - 7 cycles
-     - latency
+     - bench run latency
    * - synthesized cells
-     - about 21,600
-     - to be measured
-     - synthesis
+     - about 42,300 (corrected plan, see Size from synthesis; first estimate 21,600)
+     - sign-off, size of the synthesized netlist; by unit in runs record synthesis-units-1
    * - placed cells
-     - about 30,000, at most 60,000
-     - to be measured
-     - placement
-   * - core size and utilization at the floorplan
-     - 3:2, 52%
-     - 2,258.88 x 1,496.88 um, 53.1%
+     - about 45,000 (corrected plan; first estimate 30,000), at most 60,000
+     - sign-off, final layout
+   * - outline and utilization at the floorplan
+     - die 2,304 x 1,536 um (3:2), 52% within two points
      - floorplan check
    * - slice placement density
-     - about 55%
-     - to be measured
-     - placement
+     - about 55% (estimate)
+     - not measured
    * - setup WNS, full, hold and shift, slow corner
      - at least 0
-     - to be measured
-     - sign-off
+     - sign-off, extracted parasitics
    * - hold WNS, slow and fast corners, every mode
      - at least 0
-     - to be measured
-     - sign-off
+     - sign-off, extracted parasitics
    * - SRAM read slack, slow corner
-     - about 1.9 ns
-     - to be measured
-     - sign-off
+     - about 1.9 ns (estimate)
+     - not reported apart from the setup check of sign-off
    * - insertion delay, full and hold
      - at most 2.7 ns
-     - to be measured
-     - clock measurement
+     - clock report, modes full and hold, every corner
    * - skew, core and clk_cfg registers
      - at most 0.6 ns
-     - to be measured
-     - clock measurement
+     - clock report, every mode and corner
    * - skew, fabric stages
      - at most 0.5 ns
-     - to be measured
-     - clock measurement
-   * - SRAM clock advance
+     - clock report, every mode and corner
+   * - port registers from the mean clock arrival
+     - within 0.5 ns
+     - clock report and sign-off
+   * - SRAM clock pins ahead of the register mean
      - about 0.8 ns
-     - 1.4 to 1.7 ns
-     - first clock trees
-   * - clk_core_out delay from the switch output
-     - reported
-     - to be measured
-     - sign-off
-   * - shortest clk_core_out phase, RTL
+     - clock report, reported without a limit
+   * - clk_core_out delay from the switch output, and its shortest phases at slow, typical and fast
+     - reported without a limit
+     - hand-off timing models by mode and corner; runs record core-out-phase-1; switch netlist simulation in runs
+       record signoff-5
+   * - shortest switched clock phase, RTL
      - at least 4.25 ns
-     - 4.255 ns
-     - switch
+     - bench run switch
    * - longest switch, from the edge of hold_req, RTL
      - at most 6 clk_hold cycles (120 ns)
-     - 132.9 ns
-     - switch
+     - bench run switch
    * - switch to clk_hold after a core reset, from the release of rst_core_n, RTL
-     - 100 to 140 ns
-     - 168.65 ns
-     - resets_together
+     - 100 to 140 ns without metastability
+     - bench run resets_together
    * - shortest switched clock phase, slow, typical and fast
      - at least 4.25 ns
-     - to be measured
-     - switch netlist simulation
+     - switch netlist simulation with SDF from the routed layout
    * - switch completion time, from the edge of hold_req, slow, typical and fast
      - at most 6 clk_hold cycles (120 ns)
-     - to be measured
-     - switch netlist simulation
+     - switch netlist simulation with SDF from the routed layout
    * - power at the sustained workload
-     - about 100 mW
-     - to be measured
-     - sign-off
+     - about 100 mW (estimate)
+     - sign-off, activity of bench run workload
    * - static IR drop, VDD and VSS
-     - at most 3%
-     - to be measured
-     - sign-off
+     - at most 3% per rail
+     - sign-off, from the feed points of the assumed TopMetal2 straps
    * - smallest macro-to-macro distance
      - 5 um
-     - 5.0 um
      - floorplan check
    * - DRC and LVS errors
      - 0
-     - to be measured
-     - kit DRC, sign-off
+     - sign-off, with the kit's DRC deck and LVS
