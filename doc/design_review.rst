@@ -7,8 +7,8 @@ ordinary operation, limits, errors and mode changes, and the budgets. The review
 reconstruction for single and double loss with the reset member table, forwarding at distances 1 to 4, 224 read-port
 cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
-revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review of the clock
-switch that fixes it worked the cases listed under row 14. Every fault below is fixed in the Crocus-DRE
+revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
+that fixes it found faults 15 and 16. Every fault below is fixed in the Crocus-DRE
 specification.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
@@ -150,3 +150,23 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        not start; switch netlist simulation counted from hold_req, without delays and with SDF at slow, typical
        and fast, with hold_req pulses of 1 to 150 ns; core reset and four-state simulations; Murphi model
        clock_switch.
+   * - 15
+     - A core reset released and asserted again within a few tens of nanoseconds turns both enables on. hold_req is
+       high; rst_core_n is low from 1000 to 1300 ns and again from 1310 to 1325 ns. The hold side lowers
+       hold_force_req at 1330 ns, raises it again at 1350 ns while the full side's acknowledge of the first reset is
+       still high, takes that acknowledge for the answer and lowers it at 1370 ns; at 1390 ns it sees the
+       acknowledge low between the two requests and turns en_hold on, while the full side, forced by the second
+       request, has en_full on: a low phase of 1.1 ns.
+     - serious against fault 1's guarantee, although the second reset is shorter than the minimum length
+     - The hold side stays forced for two of its cycles after it lowers hold_force_req, so that the acknowledge it
+       then reads was sampled after the full side had seen the fall and any pulse before it.
+     - core reset simulation with 200 short second resets (released for 1 to 40 ns, then low for 4 to 40 ns), which
+       failed before the fix; Murphi model clock_switch with the clocks' ratio.
+   * - 16
+     - A switch to clk_hold asked right after a core reset waits for the forcing handshake. hold_req rises at the
+       release of a 200 ns reset: the switch completes 100.1 ns later without metastability and 160.1 ns later with
+       every synchronizer one period late, over six clk_hold cycles from hold_req.
+     - medium
+     - No design change: the handshake must end before the hold side may run. The specification counts such a switch,
+       asked within eight clk_hold cycles of the release, from the release, with a limit of ten clk_hold cycles.
+     - bench runs switch and resets, which count it from the release with that limit.

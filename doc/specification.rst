@@ -651,7 +651,11 @@ simulation without delays. The figure in parentheses allows one more period for 
      - 36 ns (45 ns)
 
 Both directions complete within the limit of six clk_hold cycles (120 ns), counted from the edge of hold_req, also
-with one more period for each synchronizer. A change of hold_req during a switch does not lengthen it: the switch in
+with one more period for each synchronizer. The extra period is counted for each synchronizer from its own sampling
+edge: a synchronizer resolves a change that came before one of its edges by the second edge after it. A synchronizer
+that missed a change long before its edge would let the hold side take the turn before it sees hold_req, hand it
+back and take it again, which can take up to 140 ns; this needs a resolution time of a whole clock period and is not
+counted. A change of hold_req during a switch does not lengthen it: the switch in
 progress completes, and the side that now has the turn sees the new level of hold_req through a synchronizer that
 has been following hold_req all the while, so the next switch takes no longer than the table counts from the new
 edge. Both oscillators must run during a switch.
@@ -669,8 +673,18 @@ any length:
 #. Once rst_core_n has risen and the hold side sees full_force_ack high, it lowers hold_force_req.
 #. The full side sees hold_force_req low, lowers full_force_ack and is no longer forced. It has the turn, since both
    tokens are 0, and passes it at once if hold_req is high.
-#. The hold side stays forced off until it sees full_force_ack low, so it is forced over the whole time in which the
-   full side is. After that it takes the turn that the full side passed, if any.
+#. The hold side stays forced off until it sees full_force_ack low, and for at least two of its cycles after it
+   lowered hold_force_req, so it is forced over the whole time in which the full side is. After that it takes the
+   turn that the full side passed, if any.
+
+The two cycles after the request falls matter for a core reset released and asserted again within a few tens of
+nanoseconds, shorter than the minimum length. The hold side can then raise hold_force_req again while the
+acknowledge of the first reset is still high, take that old acknowledge for the answer and lower the request at
+once, while the full side still has the short second request in its synchronizer. Without the two cycles, the hold
+side saw the acknowledge low between the two requests and turned its enable on while the full side, forced by the
+second one, turned its own on. The acknowledge that the hold side reads after the two cycles was sampled at least
+30 ns after the request fell, when the full side, with two or three of its rising edges in each clk_hold cycle, has
+seen the fall and any pulse before it.
 
 The forcing also brings the tokens to a known value, so the first core reset after power-up ends with the switch in
 a known state, in four-state simulation too.
@@ -693,6 +707,11 @@ The switch therefore completes 100 to 140 ns after the release of rst_core_n; ea
 metastable can add one period of its clock, which bounds the time from the release at about 190 ns. A switch to
 clk_full forced by the assertion of a core reset takes at most 76 ns from the assertion without metastability (104 ns
 with it), as a switch from clk_hold to clk_full does from hold_req.
+
+A switch to clk_hold asked by a rise of hold_req during the forcing handshake, that is within eight clk_hold cycles
+after the release, waits for the handshake and is counted from the release: it completes within ten clk_hold cycles
+(200 ns) of the release, with one more period for each synchronizer. The limit of six clk_hold cycles from hold_req
+applies to every other switch.
 
 Test clock multiplexers and clk_cfg
 -----------------------------------

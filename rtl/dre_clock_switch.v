@@ -26,6 +26,7 @@ module dre_clock_switch (
   wire hold_forced;
   wire hold_turn;
   reg  hold_force_req;
+  reg  [1:0] hold_force_tail;
   reg  hold_token;
   reg  en_hold;
 
@@ -86,18 +87,29 @@ module dre_clock_switch (
   // has ended and it sees the full side's acknowledge. The hold side stays
   // forced off until it sees the acknowledge low again, so it is forced over
   // the whole time in which the full side is.
-  assign hold_forced = !hold_reset_n || hold_force_req || hold_ack_seen;
+  // A reset released and asserted again within a few tens of nanoseconds can
+  // raise a new request while the acknowledge of the last one is still high,
+  // and the hold side then takes that old acknowledge for the answer. The hold
+  // side therefore also stays forced for two of its cycles after it lowers
+  // hold_force_req: the acknowledge that it reads after that was sampled at
+  // least 30 ns after the request fell, when the full side has seen the fall
+  // and any earlier pulse, so a low acknowledge is then the final answer.
+  assign hold_forced = !hold_reset_n || hold_force_req || hold_force_tail[0] || hold_force_tail[1] || hold_ack_seen;
   assign hold_turn = hold_token != hold_turn_seen;
 
   always @(negedge clk_hold) begin
     hold_force_req <= !hold_reset_n || (hold_force_req && !hold_ack_seen);
   end
 
+  always @(negedge clk_hold) begin
+    hold_force_tail <= {hold_force_tail[0], hold_force_req};
+  end
+
   // While forced, the hold side gives up the turn by setting its token to 0,
   // from the edge after the one that raised hold_force_req, so that the full
   // side sees the request before it sees the token change.
   always @(negedge clk_hold) begin
-    if (hold_force_req || hold_ack_seen) begin
+    if (hold_force_req || hold_force_tail[0] || hold_force_tail[1] || hold_ack_seen) begin
       hold_token <= 1'b0;
     end else if (!hold_forced && hold_turn && !hold_req_seen) begin
       hold_token <= hold_turn_seen;

@@ -697,7 +697,9 @@ module crocus_dre_tb;
       if (clock_checks_on && source != SOURCE_NONE) begin
         request = (edge_source == SOURCE_HOLD) ? t_hold_req_rise : t_hold_req_fall;
         by_reset = 1'b0;
-        if (edge_source == SOURCE_HOLD && t_core_reset_release > request) begin
+        // a switch to clk_hold asked within eight clk_hold cycles after a core reset waits for the forcing
+        // handshake, and is counted from the release
+        if (edge_source == SOURCE_HOLD && t_core_reset_release > request - 8.0 * period_hold) begin
           request = t_core_reset_release;
           by_reset = 1'b1;
         end

@@ -10,6 +10,7 @@ module core_reset_tb;
   localparam real CFG_RESET = 200.0;
   localparam real FAB_RESET = 30.0;
   localparam integer PHASES = 20;
+  localparam integer GLITCHES = 200;
   localparam integer MIN_RESET_EDGES = 4;
   localparam real SETTLE = 400.0;
   localparam real READ_START = 50.0;
@@ -343,6 +344,33 @@ module core_reset_tb;
     end
   endtask
 
+  // A core reset released and asserted again after a short time, shorter than
+  // the minimum. A release of 1 to 37 ns and a second reset of 4 to 36 ns once
+  // turned both switch enables on, when the hold side took the full side's
+  // acknowledge of the first reset for the acknowledge of the second.
+  real released;
+  real again;
+  integer glitches = 0;
+
+  task core_reset_glitch;
+    begin
+      @(posedge clk_hold);
+      #(random_ns(HOLD_PERIOD));
+      rst_core_n = 1'b0;
+      #(CORE_RESET);
+      released = 1.0 + random_ns(39.0);
+      again = 4.0 + random_ns(36.0);
+      rst_core_n = 1'b1;
+      #(released);
+      rst_core_n = 1'b0;
+      #(again);
+      rst_core_n = 1'b1;
+      glitches = glitches + 1;
+      #(SETTLE);
+      check_settled;
+    end
+  endtask
+
   integer phase;
 
   initial begin
@@ -382,8 +410,13 @@ module core_reset_tb;
       core_reset(phase * HOLD_PERIOD / PHASES, 1'b1);
     end
 
-    $display("core resets %0d, fewest clk_core_out edges during one %0d, slowest read %0.3f ns",
-             resets, fewest_edges, slowest_read);
+    // a second, short core reset right after the release, with hold_req high
+    for (phase = 0; phase < GLITCHES; phase = phase + 1) begin
+      core_reset_glitch;
+    end
+
+    $display("core resets %0d, fewest clk_core_out edges during one %0d, slowest read %0.3f ns, %0d short second resets",
+             resets, fewest_edges, slowest_read, glitches);
     $display("FIGURE core_reset_min_high_ns %0.3f at %0.3f ns", min_high, min_high_time);
     $display("FIGURE core_reset_min_low_ns %0.3f at %0.3f ns", min_low, min_low_time);
     if (resets != 3 * PHASES) begin
