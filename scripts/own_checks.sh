@@ -19,9 +19,12 @@ run() {
   fi
 }
 
-# delay files from the routed layout
+# delay files from the routed layout, with the hand-off views' parasitics of
+# each corner (make views writes them first), so that the wires' delays are in
+views=${VIEWS_OUT:-build/views}
 for corner in slow typ fast; do
-  run sdf_$corner env CORNER=$corner SDF=$out/6_final_$corner.sdf ODB=$results/6_final.odb \
+  spef=$views/spef/crocus_dre_$(echo $corner | sed 's/^typ$/typical/').spef
+  run sdf_$corner env CORNER=$corner SDF=$out/6_final_$corner.sdf ODB=$results/6_final.odb SPEF=$spef \
     openroad -exit -no_splash -threads 4 scripts/write_sdf.tcl
 done
 
