@@ -40,9 +40,12 @@ flow:
 sources:
 	FLOORPLAN_ODB=$(results)/2_floorplan.odb openroad -exit -no_splash scripts/power_sources.tcl
 
-# hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, pin order
+# hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC by
+# mode and corner, pin order; then each view read back as chip integration
+# reads it
 views: flow
 	sh scripts/write_views.sh
+	sh scripts/check_views.sh build/views
 
 # every check of signoff and the project's own checks; SIGNOFF_ARGS=--record
 # also writes runs/signoff.csv

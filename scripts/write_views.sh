@@ -45,8 +45,8 @@ started=$(date +%s)
   for mode in $modes; do
     for corner in $corners; do
       echo "model_${mode}_$corner VIEWS_STEP=model VIEWS_MODE=$mode VIEWS_CORNER=$corner"
+      echo "sdc_${mode}_$corner VIEWS_STEP=sdc VIEWS_MODE=$mode VIEWS_CORNER=$corner"
     done
-    echo "sdc_$mode VIEWS_STEP=sdc VIEWS_MODE=$mode"
   done | xargs -L 1 -P "$jobs" sh scripts/write_views.sh --session
 
   if [ -f "$gds" ]; then
@@ -62,9 +62,8 @@ for corner in $corners; do
   expected="$expected spef/${design}_$corner.spef"
 done
 for mode in $modes; do
-  expected="$expected sdc/${design}_$mode.sdc"
   for corner in $corners; do
-    expected="$expected lib/${design}_${mode}_$corner.lib"
+    expected="$expected sdc/${design}_${mode}_$corner.sdc lib/${design}_${mode}_$corner.lib"
   done
 done
 

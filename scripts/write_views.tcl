@@ -1,4 +1,4 @@
-# usage: VIEWS_STEP=layout|spef|model|sdc [VIEWS_MODE=full|hold|shift] [VIEWS_CORNER=slow|typical|fast] \
+# usage: VIEWS_STEP=layout|spef|model|sdc|session [VIEWS_MODE=full|hold|shift] [VIEWS_CORNER=slow|typical|fast] \
 #          [VIEWS_ODB=FILE] [VIEWS_OUT=DIR] openroad -exit -no_splash scripts/write_views.tcl
 # Run from the project's root. scripts/write_views.sh runs every step, each
 # corner in a session of its own.
@@ -36,10 +36,10 @@ set libraries(fast) [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib $srams/${sra
 # up and down, the spread that sign-off gives the same model.
 set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
-if {$step in {spef model} && ![info exists libraries($corner)]} {
+if {$step in {spef model session sdc} && ![info exists libraries($corner)]} {
   stop "VIEWS_CORNER must be slow, typical or fast"
 }
-if {$step in {model sdc} && $mode ni {full hold shift}} {
+if {$step in {model session sdc} && $mode ni {full hold shift}} {
   stop "VIEWS_MODE must be full, hold or shift"
 }
 if {![file exists $odb]} {
@@ -86,6 +86,142 @@ proc load_parasitics {corners} {
   }
 }
 
+# Output ports that forward a clock: the sources of the flow's generated
+# clocks that are output ports, read before the model deletes those clocks.
+proc forwarded_outputs {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+        lappend ports [get_full_name $source]
+      }
+    }
+  }
+  return $ports
+}
+
+# write_timing_model gives a forwarded clock output a rising_edge and a
+# falling_edge arc from each port clock, as for a register output, and
+# fills the output transition that no path makes with an unset value. The
+# path is a positive unate clock path, so the two are joined into one
+# combinational arc: the rise from the rising_edge arc and the fall from the
+# falling_edge arc. The session must show no path that inverts.
+proc join_forwarded_arcs {file ports} {
+  foreach port $ports {
+    foreach clock [all_clocks] {
+      foreach {from to} {rise fall fall rise} {
+        if {[llength [find_timing_paths -${from}_from $clock -${to}_to [get_ports $port] -unconstrained]]} {
+          stop "$port has a $to after a $from of [get_name $clock], so it is no positive unate clock output"
+        }
+      }
+    }
+  }
+  set text [open $file]
+  set lines [split [read $text] "\n"]
+  close $text
+  set result {}
+  set port ""
+  set group {}
+  set depth 0
+  set tables {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> name]} {
+      set port [expr {$name in $ports ? $name : ""}]
+      set tables {}
+    }
+    if {$port ne "" && [regexp {^\s*timing\(\) \{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth > 0} {
+        continue
+      }
+      set body [join $group "\n"]
+      if {![regexp {related_pin : "([^"]+)";} $body -> related] || ![regexp {timing_type : (\w+);} $body -> type]} {
+        stop "unparsed timing group of $port in $file"
+      }
+      set wanted [dict get {rising_edge {cell_rise rise_transition} falling_edge {cell_fall fall_transition}} $type]
+      foreach table $wanted {
+        set pattern [format {\n(\s*%s\([^\n]*\{\n[^\}]*\}\n)} $table]
+        if {![regexp $pattern $body -> kept]} {
+          stop "no $table in the $type arc of $port in $file"
+        }
+        dict set tables $related $table $kept
+      }
+      continue
+    }
+    if {$port ne "" && [regexp {^    \}} $line]} {
+      # end of the pin: one combinational arc for each port clock
+      dict for {related found} $tables {
+        if {[dict size $found] != 4} {
+          stop "$port lacks the rising_edge or the falling_edge arc from $related in $file"
+        }
+        lappend result "      timing() {" "        related_pin : \"$related\";" \
+          "        timing_sense : positive_unate;" "        timing_type : combinational;"
+        foreach table {cell_rise rise_transition cell_fall fall_transition} {
+          lappend result [string trimright [dict get $found $table] "\n"]
+        }
+        lappend result "      }"
+      }
+      set port ""
+    }
+    lappend result $line
+  }
+  set text [open $file w]
+  puts -nonewline $text [join $result "\n"]
+  close $text
+}
+
+# Supply ports as power and ground pins, which the model writes as inputs.
+proc supply_pins {file voltage} {
+  set supplies {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type in {POWER GROUND}} {
+      dict set supplies [$bterm getName] $type
+    }
+  }
+  set text [open $file]
+  set lines [split [read $text] "\n"]
+  close $text
+  set result {}
+  set skip 0
+  foreach line $lines {
+    if {$skip} {
+      if {[regexp {^\s*\}} $line]} {
+        set skip 0
+      } elseif {![regexp {^\s*(direction : input|capacitance : [0.]+);$} $line]} {
+        stop "supply pin with more than a direction and a capacitance in $file: $line"
+      }
+      continue
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\) \{} $line -> indent name] && [dict exists $supplies $name]} {
+      set power [expr {[dict get $supplies $name] eq "POWER"}]
+      lappend result "${indent}pg_pin(\"$name\") {" \
+        "$indent  voltage_name : $name;" \
+        "$indent  pg_type : [expr {$power ? "primary_power" : "primary_ground"}];" "$indent}"
+      set skip 1
+      continue
+    }
+    lappend result $line
+    if {[regexp {^\s*nom_voltage\s*:} $line]} {
+      dict for {name type} $supplies {
+        lappend result "  voltage_map($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
+      }
+    }
+  }
+  set text [open $file w]
+  puts -nonewline $text [join $result "\n"]
+  close $text
+}
+
 # constraints of a mode, as written or as the timing model needs them
 proc read_constraints {mode for_model} {
   if {$for_model} {
@@ -94,6 +230,12 @@ proc read_constraints {mode for_model} {
     # crash the timer once the clocks that they refer to are deleted below.
     proc set_input_delay {args} {}
     proc set_output_delay {args} {}
+
+    # write_timing_model sets the port loads aside, but the SPEF nets were
+    # reduced with them, so that the arrival at an output would hold the
+    # load and the table would add it again. The model is written without
+    # a port load; its tables take the load at the top level.
+    proc set_load {args} {}
 
     # The clock ports must not carry the driving cell, which
     # write_timing_model would count into every arc.
@@ -118,6 +260,7 @@ proc read_constraints {mode for_model} {
   }
   set ::clock_tree_built 1
   read_sdc flow/sdc/$mode.sdc
+  set ::forwarded [forwarded_outputs]
 
   # A Liberty arc can only refer to a clock port. The core clocks inside
   # the block therefore give way to the port clock that the mode selects,
@@ -131,6 +274,19 @@ proc read_constraints {mode for_model} {
     if {$mode ne "shift"} {
       set source [dict get {full clk_full hold clk_hold} $mode]
       set_sense -type clock -positive -clocks [get_clocks $source] [get_pins u_core_mux.mux/A0]
+
+      # The switch output follows the selected port clock alone. The other
+      # port clock reaches it only while the switch changes source, and the
+      # enable registers change while their clock is low, so that neither
+      # moves clk_core_out in this mode; the mode of the other source has a
+      # model of its own. Their arcs through the switch gates are cut, since
+      # write_timing_model would take them as clock-to-output arcs of
+      # clk_core_out (a false path does not keep them out). This also
+      # leaves the slower transition of the enable out of the slew of the
+      # core clock tree, which the flow's timing counts.
+      set other [dict get {full hold hold full} $mode]
+      set_disable_timing -from A -to Y [get_cells u_switch.${other}_nand]
+      set_disable_timing -from B -to Y [get_cells {u_switch.full_nand u_switch.hold_nand}]
     }
   }
   set_propagated_clock [all_clocks]
@@ -224,33 +380,42 @@ switch -- $step {
     puts "write_views: $spef extracted, capacitance scaled by $scale"
   }
 
-  model {
+  model - session {
     foreach library $libraries($corner) {
       read_liberty $library
     }
     read_db $odb
     load_parasitics [list $corner]
     read_constraints $mode 1
+    if {$step eq "session"} {
+      # the model's session without the model, for a script that sources
+      # this one to time the block as the model sees it
+      return
+    }
     file mkdir $out/lib
-    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/lib/${design}_${mode}_$corner.lib
+    set lib $out/lib/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib
+    join_forwarded_arcs $lib $::forwarded
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [exec grep -m1 nom_voltage [lindex $libraries($corner) 0]] -> voltage]} {
+      stop "no nominal voltage in [lindex $libraries($corner) 0]"
+    }
+    supply_pins $lib $voltage
     puts "write_views: timing model of mode $mode at the $corner corner written"
   }
 
   sdc {
-    # Each port budget refers to the register nearest the mean clock
-    # arrival at every corner, so all three are loaded here.
-    define_corners slow typical fast
-    foreach corner {slow typical fast} {
-      foreach library $libraries($corner) {
-        read_liberty -corner $corner $library
-      }
+    # One SDC for each mode and corner. Each port budget refers to the
+    # register nearest the mean clock arrival at the corners loaded, so a
+    # session loads one corner, as sign-off reads the flow's constraints.
+    foreach library $libraries($corner) {
+      read_liberty $library
     }
     read_db $odb
-    load_parasitics {slow typical fast}
+    load_parasitics [list $corner]
     read_constraints $mode 0
     file mkdir $out/sdc
-    write_sdc -no_timestamp -digits 4 $out/sdc/${design}_$mode.sdc
-    puts "write_views: constraints of mode $mode written"
+    write_sdc -no_timestamp -digits 4 $out/sdc/${design}_${mode}_$corner.sdc
+    puts "write_views: constraints of mode $mode at the $corner corner written"
   }
 
   default {
