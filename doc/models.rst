@@ -2,15 +2,16 @@
 Murphi models
 =============
 
-Two Murphi models check the parts of Crocus-DRE where requests meet: the slot protocol between descriptors, member
-commands, completions and the output, and the read-modify-write pipeline that folds completion beats into the banks.
-Both are written at the smallest size at which requests collide and are checked by explicit state enumeration with
+Three Murphi models check the parts of Crocus-DRE where requests meet: the slot protocol between descriptors, member
+commands, completions and the output, the read-modify-write pipeline that folds completion beats into the banks, and
+the clock switch between clk_full and clk_hold.
+All three are written at the smallest size at which requests collide and are checked by explicit state enumeration with
 rumur. They are not part of CI. ``make model`` runs ``models/run.sh``, which generates the verifier of each model,
 compiles it with ``cc -O2 -mcx16 -lpthread``, runs it on two threads and prints one verdict line per model. The
 script fails if rumur is missing, if a verifier does not build, if a model fails a check, or if a model gives no
 verdict within five minutes.
 
-Idle fields are undefined in both models (a free slot, an empty stage, a read that has ended), so that states which
+Idle fields are undefined in the first two models (a free slot, an empty stage, a read that has ended), so that states which
 differ only in dead values are counted once.
 
 
@@ -306,3 +307,166 @@ Decisions
 * Readout reads write nothing, so a readout op in W is not copied into W2 and W3.
 * The GF(2^8) scaling, the reconstruct arithmetic, the member table and completion errors are left out. The slot
   protocol model covers errors and words that are never written.
+
+
+Clock switch model
+==================
+
+``models/clock_switch.m`` holds the two sides of the clock switch in ``rtl/dre_clock_switch.v``. The hold side has
+the synchronizers of rst_core_n, hold_req, full_token, en_full and full_force_ack and the registers hold_force_req,
+hold_force_tail[1:0], hold_token and en_hold. The full side has the synchronizers of hold_req, hold_force_req,
+hold_token and en_hold and the registers full_force_ack, full_token and en_full. Each rule is one edge of clk_hold or
+clk_full, or one change of hold_req or rst_core_n. Rising edges load the synchronizers and falling edges load the
+registers, with the expressions of the RTL. hold_force_tail shifts hold_force_req on the clk_hold falling edge, and
+both of its bits enter hold_forced and the hold-token write, as in the RTL.
+
+hold_req and rst_core_n can change between any two edges, so resets of every length are covered, glitches too.
+A synchronizer whose input has changed since its last rising edge may take either value at that edge. Its first
+stage therefore takes a change at the first or second rising edge, and two synchronizers fed from one clock can
+disagree for one edge. A register change can no longer meet a sampling edge once its own clock has had another edge.
+
+Clock orders
+------------
+
+Each clock alternates rising and falling edges. The orders of the edges follow from a clk_hold period of 20 ns and a
+clk_full period of 8.51 ns, both with 50 % duty, at any phase. A clk_hold half period of 10 ns holds two or three
+clk_full edges (10 / 4.255 = 2.35), and two consecutive half periods, 20 ns, hold four or five. From one clk_hold
+rising edge (R) to the next, with F the clk_hold falling edge and r and f the clk_full edges, this leaves six orders:
+
+=================  ======================  ========================
+order              clk_full edges (R-F,    clk_full rising edges
+                   F-R)                    (R-F, F-R, R-R)
+=================  ======================  ========================
+R f r F f r R      2, 2                    1, 1, 2
+R f r F f r f R    2, 3                    1, 1, 2
+R f r f F r f R    3, 2                    1, 1, 2
+R r f F r f R      2, 2                    1, 1, 2
+R r f F r f r R    2, 3                    1, 2, 3
+R r f r F f r R    3, 2                    2, 1, 3
+=================  ======================  ========================
+
+So there are two or three clk_full rising edges between two clk_hold rising edges, and one or two between a clk_hold
+rising edge and its falling edge and between the falling edge and the next rising edge. The six orders were found by
+placing both clocks at 24,000 random phases over 40 clk_hold half periods each; no other order and no other count
+occurred. The model keeps the count of clk_full edges since the last clk_hold edge and the count of the half period
+before, and allows a clk_hold edge only after two or three clk_full edges, with four or five over the two half
+periods, and a clk_full edge only while these bounds can still be met. At the start the count of the half period
+before is not known and not checked. The same sampling shows that the two rules still hold with clk_hold at 43 to
+57 % duty and clk_full at 36 to 64 %.
+
+The rules are a superset of the real orders: at 20 and 8.51 ns every three consecutive half periods (30 ns) hold seven
+or eight clk_full edges, which the model does not require. It therefore also allows, for example, two clk_full edges
+in every half period, which a 117.5 MHz clock cannot give. A variant of the model that requires seven or eight edges
+in three half periods (used below for a trace with real times) holds only for duty cycles within about 1 % of 50 %,
+so it is not the model that is checked.
+
+The model starts where a power-up reset leaves the switch: rst_core_n low, every synchronizer equal to its input,
+hold_force_req, both bits of hold_force_tail, full_force_ack and en_full at 1, en_hold and both tokens at 0, both
+clocks low, clk_hold having just fallen. During a power-up reset held long enough with both clocks running, every
+state flows to this one, because hold_force_req, hold_force_tail, hold_token and en_hold then depend only on the reset
+synchronizer and the full side's registers depend only on these. From it the clocks can run through every phase
+before rst_core_n first rises, since no register changes while the reset is held. The power-up states before that
+point are not enumerated. Every later reset can start and end at any edge.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - exclusion
+     - en_hold and en_full are never 1 together, in every reachable state
+   * - service
+     - a round ends when each clock has had a rising edge since the last round; with the clock orders above, a round
+       is one clk_hold cycle. Once hold_req and rst_core_n have been stable for 11 rounds, en_hold is 1 and en_full
+       is 0 if hold_req is 1 and rst_core_n is 1, and en_full is 1 and en_hold is 0 otherwise. This holds in every
+       later state, so the enable stays on
+   * - clocks keep running
+     - in every reachable state a clk_hold or clk_full edge is allowed, so the clock-order rules never stop time.
+       rumur's own deadlock check cannot fail, since hold_req and rst_core_n can always change; a switch that stops
+       fails the service check
+
+The bound of 11 rounds is the smallest at which the service check passes (10 fails, 11, 12 and 13 pass). In the
+longest case the inputs are already stable while a short core reset is still in the hold side's reset synchronizer:
+the hold side raises hold_force_req again about four rounds after the last input change, the forcing hand-over runs a
+second time, the hold side stays forced for the two cycles of hold_force_tail after the request falls, and only then
+takes the turn that the full side passed, turning en_hold on in the eleventh round. At 20 ns per round this is 220 ns
+from the last change of rst_core_n, within the ten clk_hold cycles plus one period for each synchronizer that the
+specification gives for a switch to clk_hold during the forcing hand-over (section Switch after a core reset).
+
+The clk_core synchronizers and hold_ack are left out, and so is the gating of the enables onto clk_out. The model
+checks the enable registers, not the pulse widths at clk_out.
+
+Result
+------
+
+``MODEL_BUILD=build/model_switch2 sh models/run.sh clock_switch`` (also run by ``make model``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - clock_switch
+     - 16,225,159
+     - 68,344,306
+     - 108 s
+     - passes
+
+All three checks pass on the RTL with hold_force_tail, from every reachable state, on two threads.
+
+Faulty variants
+---------------
+
+Each variant is the model with one constant changed (TAIL or RATIO) or one expression changed, run with the same
+script. The service check was seen to fail on a variant in which the hold side never turns its enable on
+(``drive(en_hold, false, full_hold_seen)``): invariant "request served" failed after 12,750,778 states in 87 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - fault
+     - result
+     - shortest trace
+   * - hold_force_tail always 0 (TAIL 0)
+     - exclusion fails, 1,135,029 states, 5 s
+     - the short-reset overlap, below
+   * - no clock orders, the clocks interleave freely (RATIO 0), with hold_force_tail
+     - exclusion fails, 3,665,749 states, 41 s (one thread)
+     - the same short reset, but clk_hold runs eleven edges while clk_full has two: the full side has not seen the
+       second request when the hold side's two tail cycles end. The tail therefore depends on the ratio of the clocks
+   * - a clk_hold edge needs six clk_full edges over two half periods
+     - clocks keep running fails, 227 states, 0 s
+     - after the first half period with two clk_full edges, neither clock may take an edge
+
+The trace without hold_force_tail, from the variant that also requires seven or eight clk_full edges in three half
+periods, fits a clk_full rising edge 3.62 ns after the clk_hold falling edge of the start; the times are from that
+fit. hold_req is 1 throughout. The hold side's reset synchronizer samples rst_core_n as 1 at 10 ns, 0 at 30 ns and 1
+from 50 ns on, which is rst_core_n released for about 20 ns, asserted again for about 20 ns and released.
+
+#. 30 ns: the hold side sees the release. 40 ns, clk_hold falls: it sees full_force_ack 1 from the finished reset
+   and lowers hold_force_req.
+#. 46.17 and 54.68 ns: the full side sees the fall; 58.94 ns: it lowers full_force_ack.
+#. 50 ns: the hold side sees the second reset; 60 ns: it raises hold_force_req again. Its acknowledge synchronizer
+   still holds the 1 sampled at 50 ns.
+#. 67.45 ns: the full side, no longer forced, with the turn and hold_req 1, passes the turn (full_token 1) and
+   turns en_full off. 70 ns: the hold side sees the release again and takes full_token 1 at once.
+#. 71.70 and 80.21 ns: the full side sees the second request. 80 ns: the hold side, with the old acknowledge
+   still 1, takes it as the answer and lowers hold_force_req.
+#. 84.47 ns: the full side is forced, raises full_force_ack, takes the turn back (full_token 0) and turns en_full on,
+   since it has not seen en_hold rise.
+#. 90 ns: the hold side sees the acknowledge 0 sampled at 70 ns, the turn and en_full 0 sampled at 70 ns.
+   100 ns, clk_hold falls: not forced, it turns en_hold on. Both enables are 1.
+
+With hold_force_tail, the hold side is still forced at 100 and 120 ns by the request it lowered at 80 ns.
+
+The same variant without that extra rule fails on the same steps with two clk_full edges in every clk_hold half
+period, an order that the clocks cannot give; the unchanged model passes with that order allowed.

@@ -14,7 +14,7 @@ fi
 mkdir -p "$work"
 
 status=0
-for name in ${*:-slot_protocol rmw_pipeline}; do
+for name in ${*:-slot_protocol rmw_pipeline clock_switch}; do
     source="$models/$name.m"
     log="$work/$name.log"
 
