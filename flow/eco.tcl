@@ -5,13 +5,40 @@
 # setup and hold are repaired here instead, on wires extracted after detailed
 # routing, and only the touched nets are routed again.
 
-# The detailed routes as the router left them, so that this stage can be
-# run again on its own while it is worked on.
-write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+# ECO process
+# The stage runs in an OpenROAD process of its own, started on the detailed
+# routes as the router left them, both in the flow and alone. The detailed
+# route step's session still holds the global router's routes of every net
+# as read from 5_1_grt.odb, and -end_incremental wrote guides for all of
+# them, not only for the changed nets: in the flow of commit c6ae370, round 1
+# went to the detailed router with 389,436 guides, against 375,453 when the
+# same ECO ran alone, and read setup -0.077 ns against -0.010 ns. The router
+# has no command to drop those routes, so the step's session writes the
+# database, waits for the ECO process, which also runs the rest of the step,
+# and ends.
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+if {[[ord::get_db] getChip] ne "NULL"} {
+  write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+  exec $openroad -no_init -no_splash -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  exit
+}
 
-# The flow erases HOLD_SLACK_MARGIN before this stage; the clock-tree stage's
-# margin (flow/config.mk) is repeated here.
-set hold_margin 0.05
+# the detailed route step's own settings
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+erase_non_stage_variables route
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+puts "eco: $threads threads, corners $::env(CORNERS)"
+
+# Hold is repaired to 0.08 ns. With 0.05 ns the flow of commit c6ae370 ended
+# at +0.052 ns on the ECO's own extraction and +0.031 ns at fast in signoff,
+# so the later rounds, the reroutes and signoff's extraction took up to
+# 0.021 ns of it. After the last round, hold below 0.07 ns at any corner
+# gets a round of hold repair alone.
+set hold_margin 0.08
+set hold_floor 0.07
 
 # The constraints are read after each extraction, not before: each port
 # budget counts from a register chosen near the mean clock arrival when the
@@ -39,9 +66,7 @@ proc eco_extract {label} {
   puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $script "write_spef $base.spef"
   close $script
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  exec $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
-    $base.tcl >@ stdout 2>@ stderr
+  exec $::openroad -no_init -no_splash -exit -threads $::threads $base.tcl >@ stdout 2>@ stderr
   file delete -force $base.odb $::env(DESIGN_NAME).totCap
   # The kit's extraction rules are nominal; signoff, like the project's
   # views, takes the slow and fast corners at 1.12 and 0.88 times their
@@ -68,10 +93,17 @@ proc eco_extract {label} {
 # routed database (OpenROAD 26Q2). repair_design below repairs fanout.
 # OpenSTA's slack commands return seconds, printed here in ns.
 proc eco_report {label} {
-  puts [format "eco %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance violations" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set line "eco $label:"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    append line [format " %s setup %.3f ns, TNS %.3f ns, hold %.3f ns;" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  puts [format "%s %d slew, %d capacitance violations, %d cells" $line \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [llength [[ord::get_db_block] getInsts]]]
 }
 
 eco_extract routed
@@ -345,23 +377,27 @@ proc eco_capacitance {macro_share cell_share} {
 # one round left buf_1 fanout buffers driving up to 420 fF and a setup miss
 # of -3.15 ns at signoff; the second round repairs them on extracted wires.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-proc eco_round {round} {
+proc eco_round {round {hold_only 0}} {
   upvar hold_margin hold_margin route_args route_args
   set before [llength [[ord::get_db_block] getInsts]]
   if {$round > 1} {
     global_route -start_incremental
   }
-  set kept [eco_diode_fanout_nets]
-  foreach net $kept {
-    $net setDoNotTouch 1
+  if {$hold_only} {
+    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+  } else {
+    set kept [eco_diode_fanout_nets]
+    foreach net $kept {
+      $net setDoNotTouch 1
+    }
+    puts "eco round $round: [llength $kept] nets over the fanout limit by antenna diodes alone are left to repair_timing"
+    eco_capacitance 0.75 0.85
+    repair_design_helper
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
+    repair_timing -setup_margin 0.05 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
   }
-  puts "eco round $round: [llength $kept] nets over the fanout limit by antenna diodes alone are left to repair_timing"
-  eco_capacitance 0.75 0.85
-  repair_design_helper
-  foreach net $kept {
-    $net setDoNotTouch 0
-  }
-  repair_timing -setup_margin 0.05 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
   detailed_placement
   # An incremental route runs 50 rounds against the overflow left unless
   # told otherwise, which took over 17 minutes here.
@@ -382,3 +418,16 @@ proc eco_round {round} {
 
 eco_round 1
 eco_round 2
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {$hold < $hold_floor} {
+  puts [format "eco: hold %.3f ns after round 2, below %.2f ns" $hold $hold_floor]
+  eco_round 3 1
+}
+
+# the rest of the detailed route step
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 42 "eco: the design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
