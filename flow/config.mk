@@ -64,9 +64,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PLACE_DENSITY = 0.60
 # Repair at placement leaves room for the longer routed wires, so that the
 # repair after global routing, whose incremental routes are slow here, has
-# little left to do.
-export SLEW_MARGIN = 15
+# little left to do. The kit's slow Liberty allows 2.507 ns of slew; at a
+# margin of 15% the routed layout of commit d028380 had 595 pins over 1.2 ns
+# and missed setup by 0.17 ns at slow on a nand4_1 that drove 540 um of wire
+# to the slice read address with a 2.0 ns slew. At 50% repair buffers every
+# net past 1.25 ns. The setup margin at the clock tree leaves room for the
+# routed wires too.
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
 # test_mode selects the clocks ahead of the port budgets' reference pins,
