@@ -14,15 +14,6 @@ export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
 
-# Liberty from the kit, the views that signoff times with. The platform's
-# copies (revision 0.1.3) differ from the kit's (0.1.4): on the routed layout
-# of commit 84ae7e4 they read setup +0.007 ns at slow and hold +0.060 ns at
-# fast where the kit's Liberty reads -0.125 and +0.019 ns, on the same
-# database and parasitics.
-stdcell_lib = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-export SLOW_LIB_FILES = $(stdcell_lib)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(stdcell_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export TYP_LIB_FILES = $(stdcell_lib)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 # Setup closes at the slow corner and hold at both, so the flow repairs with
 # both loaded, and synthesis maps against the slow views.
 export CORNERS = slow fast
