@@ -37,18 +37,42 @@ set buffer [insert_buffer -load_pins [get_pins u_cfg_gate.gate/GATE] -buffer_cel
 [[ord::get_db_block] findInst [get_full_name $buffer]] rename cfg_enable_buffer
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 
-# The switch's synchronizers in each input clock's domain get a buffer of
-# their own on that clock, so that each clock port drives at most the
-# Liberty fanout limit of 8: clk_hold has 14 loads in the switch, clk_full
-# 12. The enable, token and handshake registers and the gates stay on the
-# port.
+# The switch's synchronizers in each input clock's domain get buffers of
+# their own on that clock, at most 8 clock pins each and both stages of a
+# synchronizer on the same buffer, so that each port and each buffer drives
+# at most the Liberty fanout limit of 8: clk_hold has 16 loads in the switch
+# (five synchronizers), clk_full 12 (four). The enable, token and handshake
+# registers and the gates stay on the port, which then drives 8 and 5 pins.
 foreach {port domain} {clk_hold hold clk_full full} {
-  set loads [get_pins u_switch.u_${domain}_*/CLK]
-  set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 -buffer_name ${port}_sync_buffer]
-  [[ord::get_db_block] findInst [get_full_name $buffer]] rename ${port}_sync_buffer
-  set_dont_touch ${port}_sync_buffer
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells ${port}_sync_buffer] -filter "direction == output"]]
-  utl::info FLW 42 "$port: [llength $loads] synchronizer clock pins behind ${port}_sync_buffer."
+  set by_sync [dict create]
+  foreach pin [get_pins u_switch.u_${domain}_*/CLK] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![regexp {^(u_switch\.u_[a-z_]+)\.} $cell -> sync]} {
+      utl::error FLW 50 "Synchronizer register $cell has no synchronizer name."
+    }
+    dict lappend by_sync $sync $pin
+  }
+  set groups {}
+  set group {}
+  foreach sync [lsort [dict keys $by_sync]] {
+    set pins [dict get $by_sync $sync]
+    if {[llength $group] + [llength $pins] > 8} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group {*}$pins
+  }
+  lappend groups $group
+  set index 0
+  foreach loads $groups {
+    set name [expr {$index == 0 ? "${port}_sync_buffer" : "${port}_sync_buffer_$index"}]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 -buffer_name $name]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] rename $name
+    set_dont_touch $name
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    utl::info FLW 42 "$port: [llength $loads] synchronizer clock pins behind $name."
+    incr index
+  }
 }
 
 # clk_scan drives the two test muxes, which are kept, so it gets its port
