@@ -3,21 +3,21 @@ crocus_dre,bench_clk_core_min_high_ns,4.255
 crocus_dre,bench_clk_core_min_low_ns,4.255
 crocus_dre,bench_drain_latency_cycles,7
 crocus_dre,bench_sector_cycles,224
-crocus_dre,bench_switch_after_reset_max_ns,168.645
-crocus_dre,bench_switch_after_reset_min_ns,169.901
-crocus_dre,bench_switch_gap_to_full_min_ns,17.48
-crocus_dre,bench_switch_gap_to_hold_min_ns,41.485
-crocus_dre,bench_switch_max_ns,132.881
-crocus_dre,cell_area_um2,807067
+crocus_dre,bench_switch_after_reset_max_ns,103.175
+crocus_dre,bench_switch_after_reset_min_ns,105.774
+crocus_dre,bench_switch_gap_to_full_min_ns,17.31
+crocus_dre,bench_switch_gap_to_hold_min_ns,42.505
+crocus_dre,bench_switch_max_ns,80
+crocus_dre,cell_area_um2,810971
 crocus_dre,core_area_um2,3.45317e+06
 crocus_dre,die_area_um2,3.53894e+06
 crocus_dre,excepted_endpoints,132
 crocus_dre,exceptions,11
-crocus_dre,hold_slack_ns,0.031456
+crocus_dre,hold_slack_ns,0.019385
 crocus_dre,max_delays_ns,4
 crocus_dre,period_ns,8.51
-crocus_dre,power_mw,140.376
-crocus_dre,setup_slack_ns,0.078333
-crocus_dre,synth_cells,42261
-crocus_dre,timed_endpoints,61081
-crocus_dre,wire_length_um,3.06648e+06
+crocus_dre,power_mw,140.812
+crocus_dre,setup_slack_ns,0.006774
+crocus_dre,synth_cells,41711
+crocus_dre,timed_endpoints,61093
+crocus_dre,wire_length_um,3.04948e+06
