@@ -89,10 +89,22 @@ through every switch. In shift mode clk_core_out carries clk_scan.
 clk_core_out leaves the block after the core clock tree and an output buffer. Its delay from the clock port is the
 arc to clk_core_out in the timing model of each mode and corner, and the chip closes the neighbours' paths with those
 models. The hand-off constraints define clk_core_out as a generated clock on its port, from the core clock (from
-clk_scan in shift). The delay from the switch output and the shortest high and low phases of clk_core_out at slow,
-typical and fast are given in runs record core-out-phase-1 and in the switch netlist simulation of runs record
-signoff-5. The 4.25 ns limit applies to the switched clock inside the block. clk_core_out's phases are reported
-without a limit, so the neighbours' minimum pulse widths must be checked against them.
+clk_scan in shift). The shortest phases of clk_core_out in the switch netlist simulation with delays from the
+routed layout of runs record signoff-5, at full rate:
+
+=======  ==================  =================
+Corner   shortest high (ns)  shortest low (ns)
+=======  ==================  =================
+slow     4.308               4.202
+typical  4.296               4.214
+fast     4.285               4.225
+=======  ==================  =================
+
+The falling edge reaches the port about 54, 42 and 29 ps later than the rising edge at slow, typical and fast, most
+of it in the core test multiplexer (runs record core-out-phase-1, on the layout of signoff-4). The 4.25 ns limit
+applies to the switched clock inside the block, which meets it. clk_core_out's phases are reported without a limit,
+so the neighbours' minimum pulse widths must be checked against them. During a switch clk_core_out pauses with the
+core clock, for up to about 85 ns.
 
 The register bus runs on clk_cfg, which is half the core clock and is not brought out. The register bus master runs
 from clk_core_out and uses ``cfg_phase``, which is high in the core cycle that ends on a clk_cfg edge. The master

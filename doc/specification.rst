@@ -608,9 +608,9 @@ Half a clk_full period is 4.255 ns, and no pulse of the switched clock may be sh
 for duty-cycle distortion on the whole path from the port to the switch output. The port driver rises about 5 ps
 slower than it falls, and a NAND falls slower than it rises, which with equal cells took about 16 ps from the high
 phase. The larger second inverter and the small output NAND, with the full side on its slower input, give that back:
-static timing of the placed stage leaves about 1 ps of distortion at each corner, and the netlist simulation with
-delays from placement gives shortest phases of 4.253 ns or more at slow, typical and fast. The hold side uses the
-same cells.
+static timing of the placed stage leaves about 1 ps of distortion at each corner, and the switch netlist simulation
+with delays from the routed layout gives shortest phases of 4.251 ns or more at slow, typical and fast (runs record
+signoff-5). The hold side uses the same cells.
 
 The enable registers drive their NANDs directly. An enable changes one clock-to-output delay after the falling edge of
 its clock, which must be later than the same falling edge reaches the NAND through the two inverters. The clock gating
