@@ -93,10 +93,13 @@ signoff/pending is empty. Open, each with its run:
 
 - Fanout of the clock switch's synchronizer clock buffer (signoff-5): fixed in the flow of commit 04062bb, whose
   layout meets it (runs/flow-04062bb.rst); no whole signoff run of that commit yet.
-- Setup on the paths from u_cpl_in.head_member across the macro field to the readout's issue registers and the
-  slices' read address: +0.078 ns in signoff-4, +0.007 ns in signoff-5, -0.179 ns in the flow of 04062bb. The head
-  slot's member select crosses the die in one cycle; registering it at the readout end (drain latency 7 of 8 cycles)
-  is the planned fix and has not been made. The ECO's repair judged the same path at +0.052 ns on its estimated
+- Setup on two families of paths from u_cpl_in.head_member across the macro field: +0.078 ns in signoff-4, +0.007 ns
+  in signoff-5, -0.179 ns in the flow of 04062bb. One starts the readout: slot_completing[head_slot], decoded from
+  the head member in the completion front, lets the readout start a cycle early and loads ro_a and ro_b (signoff-5's
+  worst path). Dropping that early start would cut it at the cost of the eighth drain cycle (7 of at most 8 now).
+  The other is the ingest read address: {head_slot, t_beat}, with t_beat chosen among the member beat counters by
+  the head member, into every slice's r_addr (the worst path of 04062bb); it lies in the read-modify-write turn and
+  needs a deeper change. Neither was made. The ECO's repair judged the 04062bb path at +0.052 ns on its estimated
   wires before the reroute that read -0.179 ns.
 - The flow and signoff time with the ORFS platform's copy of the standard-cell Liberty (revision 0.1.3); the kit's
   own (0.1.4) reads signoff-5's layout at -0.125 ns of setup at slow and +0.019 ns of hold at fast on the same
