@@ -8,7 +8,7 @@ reconstruction for single and double loss with the reset member table, forwardin
 cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
 revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
-that fixes it found faults 15 and 16. Every fault below is fixed in the Crocus-DRE
+that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. Every fault below is fixed in the Crocus-DRE
 specification.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
@@ -170,3 +170,14 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - No design change: the handshake must end before the hold side may run. The specification counts such a switch,
        asked within eight clk_hold cycles of the release, from the release, with a limit of ten clk_hold cycles.
      - bench runs switch and resets, which count it from the release with that limit.
+   * - 17
+     - The completion head's member select crosses the macro field through a decoder and its fan-out tree. In the
+       layout of runs record signoff-5, u_cpl_in.head_member[1] to u_readout.ro_b[6] met setup by 0.007 ns at slow
+       (the readout start through slot_completing); in the flow of commit 04062bb, u_cpl_in.head_member[0] to
+       u_slice3.r_addr[3] missed by 0.179 ns: a 2-to-8 decoder and six buffers (3.4 ns) ahead of the 128-way beat
+       counter lookup and the op address mux (3.5 ns), then the wire to the slice.
+     - serious (setup at slow)
+     - The head's slot and member are also held decoded, in registers loaded with them, and every lookup by the
+       head (beat counter, member state of each slot, the member's coefficient and parity flag) is an AND-OR of
+       these. No cycle or function changes: the drain latency stays 7 cycles.
+     - bench (every run), coverage and mutants; whole flow and signoff of the change.

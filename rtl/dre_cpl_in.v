@@ -51,8 +51,13 @@ module dre_cpl_in (
   reg head_valid;
   reg [127:0] head_data;
   reg [3:0] head_slot;
-  reg [2:0] head_member;
   reg head_last;
+
+  // The head's slot is also held decoded and its member only decoded, loaded with them: every
+  // slot's state and the beat counters select by these, so no decoder and its fan-out tree sit
+  // between the head registers and the read address, the op's coefficient or the completion flags.
+  reg [15:0] head_slot_onehot;
+  reg [7:0] head_member_onehot;
 
   reg skid_valid;
   reg [127:0] skid_data;
@@ -88,16 +93,19 @@ module dre_cpl_in (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_slot <= 4'd0;
-      head_member <= 3'd0;
       head_last <= 1'b0;
+      head_slot_onehot <= 16'd1;
+      head_member_onehot <= 8'd1;
     end else if (head_from_input) begin
       head_slot <= cpl_tid;
-      head_member <= cpl_tdest;
       head_last <= cpl_tlast;
+      head_slot_onehot <= 16'd1 << cpl_tid;
+      head_member_onehot <= 8'd1 << cpl_tdest;
     end else if (head_from_skid) begin
       head_slot <= skid_slot;
-      head_member <= skid_member;
       head_last <= skid_last;
+      head_slot_onehot <= 16'd1 << skid_slot;
+      head_member_onehot <= 8'd1 << skid_member;
     end
   end
 
@@ -133,11 +141,21 @@ module dre_cpl_in (
   wire [15:0] accept_by_slot;
   wire [15:0] bad_by_slot;
 
-  wire [7:0] member_onehot = 8'd1 << head_member;
+  wire [7:0] member_onehot = head_member_onehot;
 
-  // beat index, the only full lookup left in T
-  wire [6:0] head_index = {head_slot, head_member};
-  wire [4:0] t_beat = beat_count_all[5 * head_index +: 5];
+  // beat index, the only full lookup left in T: an AND-OR of the counters by the decoded
+  // member within each slot, then by the decoded slot
+  reg [4:0] t_beat;
+  integer bs;
+  integer bm;
+  always @(*) begin
+    t_beat = 5'd0;
+    for (bs = 0; bs < 16; bs = bs + 1) begin
+      for (bm = 0; bm < 8; bm = bm + 1) begin
+        t_beat = t_beat | ({5{head_slot_onehot[bs] & head_member_onehot[bm]}} & beat_count_all[5 * (8 * bs + bm) +: 5]);
+      end
+    end
+  end
 
   // a beat is used when its slot accepts it
   wire t_accept = |accept_by_slot;
@@ -162,15 +180,16 @@ module dre_cpl_in (
       reg error;
       wire [7:0] count_is_last;
 
-      wire here = (head_slot == s);
+      wire here = head_slot_onehot[s];
       wire alloc_here = alloc_valid & (alloc_slot == s);
       wire free_here = free_valid & (free_slot == s);
       wire arrive_here = r_write & (r_addr[8:5] == s);
 
       // slot allocated, member in the survivor mask and not done yet
-      wire accept_here = here & allocated & mask[head_member] & ~done[head_member];
+      wire member_pending = |(mask & ~done & member_onehot);
+      wire accept_here = here & allocated & member_pending;
       wire used_here = head_fire & accept_here;
-      wire at_end = count_is_last[head_member];
+      wire at_end = |(count_is_last & member_onehot);
       wire member_end = head_last | at_end;
       wire end_here = used_here & member_end;
 
@@ -191,7 +210,7 @@ module dre_cpl_in (
       wire [7:0] last_after_end = (|(one_after_end & member_onehot)) ? (pending & ~member_onehot) : 8'd0;
 
       // tlast early or missing on beat 31, or a beat the slot does not take
-      assign bad_by_slot[s] = here & (~(allocated & mask[head_member] & ~done[head_member]) | (head_last ^ at_end));
+      assign bad_by_slot[s] = here & (~(allocated & member_pending) | (head_last ^ at_end));
 
       assign accept_by_slot[s] = accept_here;
       assign word_arrived_all[32 * s +: 32] = arrived;
@@ -237,7 +256,7 @@ module dre_cpl_in (
       // beat counters
       for (m = 0; m < 8; m = m + 1) begin : member
         reg [4:0] count;
-        wire hit = used_here & (head_member == m);
+        wire hit = used_here & member_onehot[m];
 
         assign count_is_last[m] = &count;
         assign beat_count_all[5 * (8 * s + m) +: 5] = count;
@@ -270,8 +289,17 @@ module dre_cpl_in (
   assign op_valid = ro_issue | t_used;
   assign op_write = ~ro_issue;
   assign op_addr = ro_issue ? readout_addr : ingest_addr;
-  assign op_c = core_member_c[8 * head_member +: 8];
-  assign op_p = core_member_p[head_member];
+  reg [7:0] member_c;
+  integer cm;
+  always @(*) begin
+    member_c = 8'd0;
+    for (cm = 0; cm < 8; cm = cm + 1) begin
+      member_c = member_c | ({8{member_onehot[cm]}} & core_member_c[8 * cm +: 8]);
+    end
+  end
+
+  assign op_c = member_c;
+  assign op_p = |(core_member_p & member_onehot);
   assign op_data = head_data;
 
   // ingest writes in A, X and W, the forwarding sources
