@@ -35,8 +35,8 @@ puts "eco: $threads threads, corners $::env(CORNERS)"
 # Hold is repaired to 0.08 ns. With 0.05 ns the flow of commit c6ae370 ended
 # at +0.052 ns on the ECO's own extraction and +0.031 ns at fast in signoff,
 # so the later rounds, the reroutes and signoff's extraction took up to
-# 0.021 ns of it. After the last round, hold below 0.07 ns at any corner
-# gets a round of hold repair alone.
+# 0.021 ns of it. After the last round, hold below 0.07 ns at any corner, or
+# a slew violation left, gets a round of hold and slew repair alone.
 set hold_margin 0.08
 set hold_floor 0.07
 
@@ -372,6 +372,69 @@ proc eco_capacitance {macro_share cell_share} {
   puts "eco: $buffered macro outputs buffered, $resized drivers resized for capacitance, $unchecked outputs not found by the timer"
 }
 
+# Slew over a limit on extracted wires, which repair_design does not see
+# (EST-0027): in the flow of commit 04062bb one SRAM data input,
+# u_slice3.bank_q.memory/A_DIN[16], ended at 0.655 ns against its 0.595 ns
+# limit at slow after both rounds. Each pin that the timer reports over its
+# limit gets its net's driver at the next larger drive of its function; the
+# round's repair_timing and the next extraction then judge the result.
+set ::eco_dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+proc eco_slew {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || $iterm eq "" || [set net [$iterm getNet]] eq "NULL"} {
+      puts "eco: slew at $name, no net found in the database"
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] $name
+      }
+    }
+  }
+  set resized 0
+  dict for {inst_name pin_name} $drivers {
+    set inst [$block findInst $inst_name]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] ||
+        ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+      puts "eco: slew at $pin_name, driver $inst_name ([$master getName]) left as it is"
+      continue
+    }
+    set larger ""
+    set larger_drive 0
+    foreach lib [$db getLibs] {
+      foreach other [$lib getMasters] {
+        set other_drive [string range [$other getName] [string length ${base}_] end]
+        if {[string match ${base}_* [$other getName]] && [string is digit -strict $other_drive] &&
+            $other_drive > $drive && ($larger eq "" || $other_drive < $larger_drive) &&
+            [lsearch -exact $::eco_dont_use [$other getName]] < 0} {
+          set larger $other
+          set larger_drive $other_drive
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "eco: slew at $pin_name, driver $inst_name ([$master getName]) has no larger drive"
+      continue
+    }
+    $inst swapMaster $larger
+    puts "eco: slew at $pin_name, driver $inst_name resized to [$larger getName]"
+    incr resized
+  }
+  puts "eco: [dict size $drivers] drivers of nets over the slew limit, $resized resized"
+}
+
 # Two rounds: the buffers that a round inserts have no extracted wires while
 # it repairs, so their nets count as pin loads only. In the first run to GDS
 # one round left buf_1 fanout buffers driving up to 420 fF and a setup miss
@@ -383,6 +446,7 @@ proc eco_round {round {hold_only 0}} {
   if {$round > 1} {
     global_route -start_incremental
   }
+  eco_slew
   if {$hold_only} {
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
   } else {
@@ -419,8 +483,9 @@ proc eco_round {round {hold_only 0}} {
 eco_round 1
 eco_round 2
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-if {$hold < $hold_floor} {
-  puts [format "eco: hold %.3f ns after round 2, below %.2f ns" $hold $hold_floor]
+set slew_violations [sta::max_slew_violation_count]
+if {$hold < $hold_floor || $slew_violations > 0} {
+  puts [format "eco: hold %.3f ns and %d slew violations after round 2 (hold floor %.2f ns)" $hold $slew_violations $hold_floor]
   eco_round 3 1
 }
 

@@ -59,9 +59,9 @@ proc has_reset {inst} {
   return [expr {$root ne "" && ![string match sg13g2_tie* [[$root getMaster] getName]]}]
 }
 
-# Each chain ends on a register with a reset, so that scan_out is known once
-# the resets are released. The nearest such register before the end moves
-# to the end.
+# Each chain ends on a register with a reset. The nearest such register
+# before the end moves to the end. (A register with a reset may still load
+# unknown data after the resets, so scan_out is also gated below.)
 proc end_on_reset {order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     set inst [lindex $order $index]
@@ -155,6 +155,33 @@ proc scan_port_buffer {name input output near} {
   utl::info FLW 43 "$name put between its scan port and the chain."
 }
 
+# test_mode past its port buffer, if it has one
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode_net getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set test_mode_net [[output_of [$iterm getInst]] getNet]
+    break
+  }
+}
+
+# Each chain's end passes to scan_out through an AND with test_mode, so that
+# scan_out stays low outside test mode, as the RTL's tie gives it, whatever
+# the last register holds: a chain may end on a register that loads SRAM
+# read data, which is unknown after the resets.
+proc scan_out_gate {chain net test_mode_net near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_and2_1]
+  set gate [odb::dbInst_create $block $master scan_out${chain}_gate]
+  set gated [odb::dbNet_create $block scan_out${chain}_gated]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  lassign [$near getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 # stitching
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
@@ -187,6 +214,7 @@ dict for {chain registers} [lsort -stride 2 -integer [dict get $chains]] {
     set driver [driver_of $tie_net]
   }
   set out_buffered [expr {$sink ne [$block findBTerm "scan_out\[$chain\]"]}]
+  set net [scan_out_gate $chain $net $test_mode_net [lindex $registers end]]
   $sink disconnect
   $sink connect $net
   if {$driver ne "" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {

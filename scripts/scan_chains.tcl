@@ -78,6 +78,16 @@ proc source_of {net} {
       continue
     }
 
+    # the gate that holds scan_out low outside test mode passes the chain's
+    # end on its other input
+    if {[regexp {^sg13g2_and2_} $cell]} {
+      set gate_pins [dict get $::pins_of $name]
+      if {[lindex [source_of [dict get $gate_pins B]] 0] eq "test_mode"} {
+        set net [dict get $gate_pins A]
+        continue
+      }
+    }
+
     # a lockup latch passes the bit on within the same shift
     if {[regexp {^sg13g2_dl[hl]} $cell]} {
       set net [dict get [dict get $::pins_of $name] D]
