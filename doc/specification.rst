@@ -379,7 +379,10 @@ error flag at the end of its T stage. The flag is final from the cycle after the
 the slot until the slot is freed, and the readout samples it with each word in T.
 
 Each of the 128 beat counters increments in place when a beat of its slot and member is used. The only lookup through
-all of them in T is the count of the beat in T, which gives the word address. The checks for an early and a missing
+all of them in T is the count of the beat in T, which gives the word address. The head holds its slot both as a number
+and decoded, and its member decoded only, so that this lookup, each slot's member state and the member's coefficient are
+AND-OR selections with no decoder and fan-out tree between the head registers and the paths that cross the macro field
+(design review fault 17). The checks for an early and a missing
 cpl_tlast are made in each slot from its own eight counters, and cpl_error is formed from the result of the slot that
 the beat names.
 
