@@ -155,14 +155,37 @@ proc scan_port_buffer {name input output near} {
   utl::info FLW 43 "$name put between its scan port and the chain."
 }
 
-# test_mode past its port buffer, if it has one
-set test_mode_net [[$block findBTerm test_mode] getNet]
-foreach iterm [$test_mode_net getITerms] {
+# test_mode for the scan_out gates: a buffer of its own behind the port
+# buffer, whose net the resizer may buffer. The net behind the port buffer
+# is kept from the resizer (flow/dont_touch.tcl), which also refuses a new
+# pin on it: the buffer joins it and the mark is restored.
+set test_mode_port_net [[$block findBTerm test_mode] getNet]
+set test_mode_source $test_mode_port_net
+set test_mode_near ""
+foreach iterm [$test_mode_port_net getITerms] {
   if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-    set test_mode_net [[output_of [$iterm getInst]] getNet]
+    set test_mode_near [$iterm getInst]
+    set test_mode_source [[output_of $test_mode_near] getNet]
     break
   }
 }
+set test_mode_net [odb::dbNet_create $block scan_out_test_mode]
+set test_mode_gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_test_mode_buffer]
+set kept [$test_mode_source isDoNotTouch]
+$test_mode_source setDoNotTouch 0
+[$test_mode_gate_buffer findITerm A] connect $test_mode_source
+$test_mode_source setDoNotTouch $kept
+[$test_mode_gate_buffer findITerm X] connect $test_mode_net
+if {$test_mode_near ne ""} {
+  lassign [$test_mode_near getLocation] x y
+} else {
+  set box [lindex [[$block findBTerm test_mode] getBPins] 0]
+  set box [$box getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+}
+$test_mode_gate_buffer setLocation $x $y
+$test_mode_gate_buffer setPlacementStatus PLACED
 
 # Each chain's end passes to scan_out through an AND with test_mode, so that
 # scan_out stays low outside test mode, as the RTL's tie gives it, whatever
