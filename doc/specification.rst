@@ -1303,7 +1303,9 @@ Constraints in the flow
 The flow reads the full-mode constraints with SDC_SCAN_FREE set, from synthesis on. test_mode and scan_en are then
 left free and no test multiplexer input is disabled, so clk_scan shares every tree with the functional clocks and forms
 a logically exclusive group with them. scan_in, scan_out, scan_en and test_mode are budgeted against clk_scan at 50%.
-Repair then sees the shift paths beside the full-rate paths. The hand-off constraints are the three sign-off files,
+Repair then sees the shift paths beside the full-rate paths. The one path that no mode has, from test_mode through the
+gate that holds scan_out low outside test mode to scan_out, is declared false there, since test_mode is constant in
+every mode (the table above) and each sign-off mode sets it by case analysis. The hand-off constraints are the three sign-off files,
 with their case analysis.
 
 
@@ -1392,6 +1394,8 @@ These registers are on no chain:
 
 No chain therefore begins or ends on a synchronizer stage. In shift mode test_mode and scan_en are 1 and every scanned
 register runs from clk_scan. The scan ports are declared in the RTL, with scan_out tied low until scan insertion.
+Each chain's last register reaches its scan_out through an AND with test_mode, so that scan_out stays low outside test
+mode, as in the RTL, whatever that register holds after the resets.
 
 
 Verification

@@ -58,6 +58,14 @@ if {[info exists ::env(SDC_SCAN_FREE)]} {
   # the functional clocks, which the test muxes never select together.
   set_clock_groups -logically_exclusive -group clk_scan \
     -group {clk_full clk_hold clk_core clk_cfg clk_core_out clk_fab}
+
+  # test_mode gates each chain's end onto scan_out (flow/scan_stitch.tcl).
+  # It is constant in every mode of the specification (0 in full and hold,
+  # 1 in shift), and each sign-off mode sets it by case analysis, so no
+  # mode has a path from test_mode to scan_out; left free here, its two
+  # clk_scan budgets would make one (-2.9 ns at the clock tree of commit
+  # a151380).
+  set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "shift"} {
   # shift: every tree runs from clk_scan and the chains are enabled
   set_case_analysis 1 [get_ports test_mode]
