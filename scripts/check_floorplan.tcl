@@ -301,6 +301,29 @@ proc clock_root {inst} {
   }
   return ""
 }
+# whether a net comes from the test_mode port, through repeaters
+proc from_test_mode {net} {
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+# The chain's end passes to scan_out through the AND with test_mode that
+# holds scan_out low outside test mode.
 proc next_on_chain {net} {
   set visited {}
   set pending [list $net]
@@ -320,7 +343,8 @@ proc next_on_chain {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return [list register $inst]
       }
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      if {[$iterm isInputSignal] && ([is_repeater $inst] || ([string match sg13g2_and2_* [[$inst getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "A" && [from_test_mode [[$inst findITerm B] getNet]]))} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]
