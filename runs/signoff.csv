@@ -8,16 +8,16 @@ crocus_dre,bench_switch_after_reset_min_ns,105.774
 crocus_dre,bench_switch_gap_to_full_min_ns,17.31
 crocus_dre,bench_switch_gap_to_hold_min_ns,42.505
 crocus_dre,bench_switch_max_ns,80
-crocus_dre,cell_area_um2,810971
+crocus_dre,cell_area_um2,808537
 crocus_dre,core_area_um2,3.45317e+06
 crocus_dre,die_area_um2,3.53894e+06
-crocus_dre,excepted_endpoints,132
+crocus_dre,excepted_endpoints,126
 crocus_dre,exceptions,11
-crocus_dre,hold_slack_ns,0.019385
+crocus_dre,hold_slack_ns,0.056863
 crocus_dre,max_delays_ns,4
 crocus_dre,period_ns,8.51
-crocus_dre,power_mw,140.812
-crocus_dre,setup_slack_ns,0.006774
-crocus_dre,synth_cells,41711
-crocus_dre,timed_endpoints,61093
-crocus_dre,wire_length_um,3.04948e+06
+crocus_dre,power_mw,140.407
+crocus_dre,setup_slack_ns,0.069869
+crocus_dre,synth_cells,41956
+crocus_dre,timed_endpoints,61263
+crocus_dre,wire_length_um,3.21193e+06
