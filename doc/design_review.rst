@@ -40,8 +40,8 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - The paths from the clock ports to the switch output are matched inverting stages with equal loads, kept
        dont_touch and sized for at most 5 ps of distortion at every corner.
      - switch netlist simulation without delays and with SDF at slow, typical and fast, reporting the shortest
-       high and low phase: on the routed layout of runs record signoff-5, with the wires' delays from the views'
-       SPEF, 4.259 / 4.251 ns at slow, 4.258 / 4.252 ns at typical and 4.256 / 4.254 ns at fast.
+       high and low phase: on the routed layout of runs record signoff-6, with the wires' delays from the views'
+       SPEF, 4.260 / 4.250 ns at slow, 4.258 / 4.252 ns at typical and 4.257 / 4.253 ns at fast.
    * - 3
      - rst_core_n released through a clk_core synchronizer deadlocks, because resetting the switch stops clk_core
        and the synchronizer gets no edge. Applied directly to the enable registers instead, a reset 1 ns after a

@@ -90,13 +90,13 @@ clk_core_out leaves the block after the core clock tree and an output buffer. It
 arc to clk_core_out in the timing model of each mode and corner, and the chip closes the neighbours' paths with those
 models. The hand-off constraints define clk_core_out as a generated clock on its port, from the core clock (from
 clk_scan in shift). The shortest phases of clk_core_out in the switch netlist simulation with delays from the
-routed layout of runs record signoff-5, at full rate:
+routed layout of release 1.0 (runs record signoff-6), at full rate:
 
 =======  ==================  =================
 Corner   shortest high (ns)  shortest low (ns)
 =======  ==================  =================
-slow     4.308               4.202
-typical  4.296               4.214
+slow     4.313               4.197
+typical  4.297               4.213
 fast     4.285               4.225
 =======  ==================  =================
 
@@ -241,7 +241,7 @@ the SRAM array supply is joined to VDD.
 The chip is assumed to run TopMetal2 straps east-west over the block at a pitch of 100 um, a VDD and a VSS strap on
 each of the lines y = 50 + 100k um. The crossings of those straps with the supply pins are the feed points,
 225 for each net, listed in signoff/crocus_dre.sources.toml, and the block's static drop is signed off from them at
-the power of the sustained workload (runs record signoff-5). The block keeps its own drop within 3% of the supply on
+the power of the sustained workload (runs record signoff-6). The block keeps its own drop within 3% of the supply on
 each rail. The chip's drop down to the feed points adds to it, so the chip must budget its own share and supply the
 feed points within it.
 
