@@ -20,7 +20,8 @@ unit's name in the flat netlist, so the logic between them is grey.
 
 **Release 1.0, signed off: commit 9a22e9e.** `make signoff SIGNOFF_ARGS=--record` from a clean clone ended **SIGNOFF
 PASS** (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) with every own check passing and
-signoff/pending empty (runs record signoff-6), and `signoff run signoff/crocus_dre.toml --release` on that build ended
+signoff/pending empty (runs record signoff-6; the clone was made at 56d4b19 and moved to 9a22e9e, which changes only
+the floorplan check's scan chain tracer, before the views and checks ran), and `signoff run signoff/crocus_dre.toml --release` on that build ended
 **SIGNOFF PASS** (29 passed, record 24 of 24 against runs/signoff.csv; runs record release-2). The hand-off views read
 back with 79 passed, 0 failed (runs record views-2). Later commits add only run records and documents.
 
