@@ -8,8 +8,8 @@ reconstruction for single and double loss with the reset member table, forwardin
 cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
 revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
-that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. Every fault below is fixed in the Crocus-DRE
-specification.
+that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. Every fault below except fault 16 is fixed in the Crocus-DRE
+specification. Fault 16 is kept as a stated limitation and stays open.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
 
@@ -164,12 +164,18 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        failed before the fix; Murphi model clock_switch with the clocks' ratio.
    * - 16
      - A switch to clk_hold asked right after a core reset waits for the forcing handshake. hold_req rises at the
-       release of a 200 ns reset: the switch completes 100.1 ns later without metastability and 160.1 ns later with
-       every synchronizer one period late, over six clk_hold cycles from hold_req.
+       release of a 200 ns reset. With the release just before a clk_hold rising edge the switch completes 100.1 ns
+       later without metastability and 160.1 ns later with every synchronizer one period late. With the release just
+       after one it completes 120 and 180 ns later, up to nine clk_hold cycles from hold_req against six.
      - medium
-     - No design change: the handshake must end before the hold side may run. The specification counts such a switch,
-       asked within eight clk_hold cycles of the release, from the release, with a limit of ten clk_hold cycles.
-     - bench runs switch and resets, which count it from the release with that limit.
+     - Open. The design is kept, since the handshake must end before the hold side may run. The specification states
+       the case as a known limitation against the limit of six clk_hold cycles from hold_req. Its count from the
+       release, with a limit of ten clk_hold cycles for a switch asked within eight clk_hold cycles of the release, is
+       unchanged.
+     - bench run switch, which raises hold_req with the release of four core resets, the first 1 ps after a clk_hold
+       rising edge, and prints FIGURE switch_after_reset_from_hold_req_max_ns (119.999 ns on the RTL of release
+       1.0); the figure with metastability is counted, not simulated. Bench runs switch and resets count the switch
+       from the release with the limit of ten clk_hold cycles.
    * - 17
      - The completion head's member select crosses the macro field through a decoder and its fan-out tree. In the
        layout of runs record signoff-5, u_cpl_in.head_member[1] to u_readout.ro_b[6] met setup by 0.007 ns at slow

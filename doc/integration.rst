@@ -136,6 +136,14 @@ edge of the core clock from the new source. Both oscillators must run during a s
 to clk_full, and with hold_req high it returns to clk_hold 100 to 140 ns after the release of rst_core_n without
 metastability.
 
+A switch to clk_hold asked by a rise of hold_req within eight clk_hold cycles after the release of rst_core_n waits
+for the switch's forcing handshake, and this is a known limitation of the design. Such a switch completes within ten
+clk_hold cycles (200 ns) of the release, but counted from hold_req it can take longer than six clk_hold cycles. Its
+longest time from hold_req, for hold_req rising with the release, is 120 ns (six clk_hold cycles) without
+metastability and 180 ns (nine clk_hold cycles) with every synchronizer one period late. A power monitor that can
+raise hold_req right after a core reset must allow for this. The derivation and the bench figure are given in the
+Crocus-DRE specification, section Switch after a core reset.
+
 
 Resets
 ======

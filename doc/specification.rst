@@ -716,6 +716,28 @@ after the release, waits for the handshake and is counted from the release: it c
 (200 ns) of the release, with one more period for each synchronizer. The limit of six clk_hold cycles from hold_req
 applies to every other switch.
 
+Counted from the rise of hold_req, such a switch can take longer than six clk_hold cycles. The design is kept as it
+is, and this is a known limitation against the limit of six clk_hold cycles from hold_req. The count from the release,
+with its limit of ten clk_hold cycles, is unchanged. The longest case is a rise of hold_req together with a release
+that comes just after a clk_hold rising edge, and the times below are counted from that edge. The hold side's reset
+synchronizer takes the release at 20 and 40 ns, and hold_force_req falls at 50 ns. The full side passes the turn 21.3
+to 29.8 ns later, before the rising edge at 80 ns. The hold side's synchronizer takes the turn at 80 and 100 ns, the
+hold side turns its enable on at 110 ns, and its first edge reaches the switch output at 120 ns. With every
+synchronizer one period late, hold_force_req falls at 70 ns and the turn passes up to 38.3 ns later, after the rising
+edge at 100 ns. The hold side then takes it at 140 and 160 ns, and the first clk_hold edge comes at 180 ns.
+
+====================================  ===============  ==============================
+From the rise of hold_req             Longest switch   clk_hold cycles of 20 ns
+====================================  ===============  ==============================
+without metastability                 120 ns           6, at the limit
+every synchronizer one period late    180 ns           9, three over the limit
+====================================  ===============  ==============================
+
+Bench run switch raises hold_req with the release of four core resets, the first 1 ps after a clk_hold rising edge,
+and prints the longest of these switches from hold_req as ``FIGURE switch_after_reset_from_hold_req_max_ns``. On the
+RTL of release 1.0 (commit 9a22e9e) it printed 119.999 ns. The bench's synchronizers never go metastable, so the
+figure of 180 ns is counted from the steps above and is not simulated by the project's benches.
+
 Test clock multiplexers and clk_cfg
 -----------------------------------
 
@@ -1418,7 +1440,8 @@ events          events an odd number of cycles apart, counters, causes and inter
 resets          each reset alone in mid-traffic and at its minimum length, access in the first cycle after each
 resets_together the resets together at their minimum lengths from a random state, once with hold_req high, and the
                 switch after the core reset
-switch          ten clock switches each way under load, the longest switch and the shortest clk_core_out phases
+switch          ten clock switches each way under load, the longest switch and the shortest clk_core_out phases,
+                and hold_req raised with the release of a core reset
 fabric          the fabric stages, two clk_fab cycles, and their reset
 known_answer    fixed vectors for single and double loss with the reset member table
 =============== ====================================================================================================

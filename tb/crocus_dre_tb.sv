@@ -535,6 +535,8 @@ module crocus_dre_tb;
   realtime switch_max = 0;
   realtime switch_reset_max = 0;
   realtime switch_reset_min = 1000;
+  realtime hold_req_after_reset_max = 0;
+  int hold_req_after_reset = 0;
   realtime gap_hold_min = 1000;
   realtime gap_full_min = 1000;
   int reset_returns = 0;
@@ -700,6 +702,13 @@ module crocus_dre_tb;
         // a switch to clk_hold asked within eight clk_hold cycles after a core reset waits for the forcing
         // handshake, and is counted from the release
         if (edge_source == SOURCE_HOLD && t_core_reset_release > request - 8.0 * period_hold) begin
+          // a rise after the release is also timed from hold_req, since six clk_hold cycles from it are not always met
+          if (request >= t_core_reset_release) begin
+            hold_req_after_reset++;
+            if (rise - request > hold_req_after_reset_max) begin
+              hold_req_after_reset_max = rise - request;
+            end
+          end
           request = t_core_reset_release;
           by_reset = 1'b1;
         end
@@ -3186,11 +3195,36 @@ module crocus_dre_tb;
     if (reset_returns + unclear_changes < 4) begin
       fail($sformatf("switch: %0d of 4 returns to clk_hold after a core reset were measured", reset_returns));
     end
+
+    // hold_req raised with the release
+    // The first release comes 1 ps after a clk_hold rising edge, so the hold side sees it one cycle later. This is
+    // the longest switch from hold_req without metastability.
+    for (int n = 0; n < 4; n++) begin
+      random_phase();
+      assert_core_reset();
+      #(200.0 + $urandom_range(0, 20000) / 1000.0);
+      @(posedge clk_hold);
+      #((n == 0) ? 0.001 : $urandom_range(1, 19999) / 1000.0);
+      rst_core_n = 1'b1;
+      hold_req = 1'b1;
+      #400;
+      if (!s_hold_ack) begin
+        fail("hold_ack low 400 ns after hold_req rose with the release of a core reset");
+      end
+      wait_flush_end("switch, hold_req with the release");
+      start_engine();
+      hold_req = 1'b0;
+      #($urandom_range(400, 800));
+    end
+    if (hold_req_after_reset < 4) begin
+      fail($sformatf("switch: %0d of 4 switches asked with the release of a core reset were measured", hold_req_after_reset));
+    end
     feeder_on = 1'b0;
     wait_idle(20000, "switch");
     $display("FIGURE switch_gap_to_hold_min_ns %0.3f", gap_hold_min);
     $display("FIGURE switch_gap_to_full_min_ns %0.3f", gap_full_min);
     $display("FIGURE switch_after_reset_min_ns %0.3f", switch_reset_min);
+    $display("FIGURE switch_after_reset_from_hold_req_max_ns %0.3f", hold_req_after_reset_max);
     $display("FIGURE switch_max_ns %0.3f", switch_max);
     $display("FIGURE clk_core_min_high_ns %0.3f", min_high);
     $display("FIGURE clk_core_min_low_ns %0.3f", min_low);

@@ -105,8 +105,15 @@ signoff/pending is empty. Open, each with its run:
   4.25 ns at all three corners (runs/core-out-phase-1.rst). The 4.25 ns limit applies to the switched clock, whose
   shortest phase with SDF at slow is 4.250 ns.
 - Four mutants survive signoff's draw (runs/mutants-1.rst), judged unobservable; no test was added.
-- A switch to clk_hold asked by hold_req within eight clk_hold cycles after a core reset is counted from the release,
-  with ten clk_hold cycles (design review row 16).
+- A switch to clk_hold asked by hold_req within eight clk_hold cycles after a core reset release waits for the forcing
+  handshake. It is a known limitation against the limit of six clk_hold cycles from hold_req, and the design is kept.
+  Counted from hold_req, the longest is 120 ns (six clk_hold cycles) without metastability, where bench switch prints
+  119.999 ns on 9a22e9e's RTL, and 180 ns (nine clk_hold cycles) with every synchronizer one period late, which is
+  counted, not simulated. The limit from the release, ten clk_hold cycles, is unchanged (design review row 16).
+  That count does not hold for a late rise in the window either: in a bench copy with hold_req raised 150 ns after
+  the release, four switches took 215.7 to 224.0 ns from the release, over the 200 ns, because a rise more than
+  about 120 ns after the release starts an ordinary switch. The committed bench raises hold_req only with the
+  release, and the count has not been changed.
 - Neither signoff run checks density; the kit's DRC deck takes about 90 minutes, most of a whole run. The release run
   leaves the kit's extra DRC rules out (over 10,000 cells); signoff-6 ran them.
 - The hand-off timing models were compared with flat timing (runs/views-2.rst) but not timed at the top level of a
