@@ -22,10 +22,74 @@ fi
 
 # the new path of one cell: variable, old name pattern, cell pattern, pin
 cell_path() {
-  paths=$(awk -v name="^u_switch[.]$2\$" -v cell="^$3\$" '$1 ~ name && $3 ~ cell { print $2 }' "$work/cells.map")
-  [ "$(printf '%s\n' "$paths" | grep -c .)" -eq 1 ] || fail "no single cell u_switch.$2 in $target"
+  paths=$(awk -v name="^$2\$" -v cell="^$3\$" '$1 ~ name && $3 ~ cell { print $2 }' "$work/cells.map")
+  [ "$(printf '%s\n' "$paths" | grep -c .)" -eq 1 ] || fail "no single cell $2 in $target"
   path="dut.$(echo "$paths" | tr / .).$4"
   eval "$1=\$path"
+}
+
+# Register clock pins sampled per region, with the registers nearest to, in
+# the middle of and farthest from the root buffer of the release layout.
+sampled_registers='
+u_slice0.r_write$_DFF_PN0_
+u_slice0.a_addr[3]$_DFF_PN0_
+u_slice0.r_data[22]$_DFF_PN0_
+u_slice1.r_b[5]$_DFF_PN0_
+u_slice1.w3_p[17]$_DFF_PN0_
+u_slice1.r_data[29]$_DFF_PN0_
+u_slice2.x_old_q[31]$_DFF_PN0_
+u_slice2.x_addr[4]$_DFF_PN0_
+u_slice2.r_data[20]$_DFF_PN0_
+u_slice3.r_addr[3]$_DFF_PN0_
+u_slice3.w3_p[18]$_DFF_PN0_
+u_slice3.r_data[8]$_DFF_PN0_
+u_cpl_in.slot[15].arrived[7]$_DFFE_PN0P_
+u_cpl_in.slot[1].member[4].count[4]$_DFFE_PN0P_
+u_cpl_in.skid_data[14]$_DFFE_PP_
+u_readout.ro_slot[1]$_DFFE_PN0P_
+u_readout.r_final$_DFF_PN0_
+u_readout.ro_tag[3]$_DFFE_PN0P_
+u_regs.member[1].c[7]$_DFFE_PN0P_
+u_regs.axil_rdata[7]$_DFFE_PN0P_
+u_regs.axil_rdata[22]$_DFFE_PN0P_
+u_out_buf.entry[4].above[107]$_DFFE_PN0P_
+u_out_buf.recon_tdata[62]$_DFFE_PN0P_
+u_sequencer.alloc_slot[2]$_DFF_PN0_
+u_sequencer.cmd_flush$_DFFE_PN1P_
+u_desc_in.queue[0][8]$_DFFE_PP_
+u_desc_in.in_data[52]$_DFFE_PP_
+u_events.sector_count[0]$_DFFE_PN0P_
+u_events.cpl_error_count[20]$_DFFE_PN0P_
+u_switch.hold_ack$_DFF_P_
+'
+
+# clock points: the switch output, the test mux, the sampled registers and the port
+write_points() {
+  echo "$sample" | awk -v mux="$probe_mux" -v count=0 '
+    FILENAME != "-" { path[$1] = $2; cells[$1]++; next }
+    NF == 0 { next }
+    cells[$1] != 1 { print "no single register " $1 > "/dev/stderr"; missing = 1; next }
+    { gsub("/", ".", path[$1]); name[count] = $1; pin[count] = "dut." path[$1] ".CLK"; count++ }
+    END {
+      if (missing) exit 1
+      print "clock_point #(.NAME(\"switch output\"), .LIMITED(1)) point_switch (.clock(`SWITCH_OUT));"
+      print "clock_point #(.NAME(\"core test mux\")) point_mux (.clock(" mux "));"
+      for (i = 0; i < count; i++) {
+        print "clock_point #(.NAME(\"" name[i] "\")) point_" i " (.clock(" pin[i] "));"
+      }
+      print "clock_point #(.NAME(\"clk_core_out\")) point_port (.clock(clk_core_out));"
+      print "task report_points;"
+      print "  begin"
+      print "    point_switch.report;"
+      print "    point_mux.report;"
+      for (i = 0; i < count; i++) {
+        print "    point_" i ".report;"
+      }
+      print "    point_port.report;"
+      print "  end"
+      print "endtask"
+    }' "$map" - > "$work/switch_points.vh" 2> "$work/points.log" \
+    || fail "$(cat "$work/points.log") in $target"
 }
 
 # one run: label, SDF or nothing
@@ -37,6 +101,9 @@ run() {
     probe_out=dut.u_switch.clk_out
     probe_en_full=dut.u_switch.en_full
     probe_en_hold=dut.u_switch.en_hold
+    probe_mux=dut.u_core_mux.clk_out
+    sample=""
+    map=/dev/null
   else
     rm -f "$work/netlist.v" "$work/cells.map" "$work/annotate.sdf"
     tclsh "$root/scripts/group_netlist.tcl" "$target" "$work/netlist.v" "$work/cells.map" \
@@ -45,9 +112,12 @@ run() {
     cat "$work/$label.group.log"
     design=$work/netlist.v
     register='sg13g2_s?df[a-z0-9_]*'
-    cell_path probe_out out_nand 'sg13g2_nand2_[0-9]+' Y
-    cell_path probe_en_full 'en_full([$].*)?' "$register" Q
-    cell_path probe_en_hold 'en_hold([$].*)?' "$register" Q
+    cell_path probe_out 'u_switch[.]out_nand' 'sg13g2_nand2_[0-9]+' Y
+    cell_path probe_en_full 'u_switch[.]en_full([$].*)?' "$register" Q
+    cell_path probe_en_hold 'u_switch[.]en_hold([$].*)?' "$register" Q
+    cell_path probe_mux 'u_core_mux[.]mux' 'sg13g2_mux2_[0-9]+' X
+    sample=$sampled_registers
+    map=$work/cells.map
   fi
 
   {
@@ -56,6 +126,7 @@ run() {
     echo "\`define SWITCH_EN_HOLD $probe_en_hold"
     [ -n "$sdf" ] && echo "\`define SDF_FILE \"$work/annotate.sdf\""
   } > "$work/switch_probes.vh"
+  write_points
 
   # Delays take the maximum of each SDF triple, and the SRAM its access time.
   if [ -n "$sdf" ]; then
@@ -83,6 +154,7 @@ run() {
       grep -E -m5 'SDF (ERROR|WARNING)|Unable to|Cannot find|Could not' "$work/$label.log" \
         && fail "SDF not fully applied, see $work/$label.log"
     fi
+    grep '^PHASE' "$work/$label.log"
     echo "$check: pass"
   ) || failed="$failed $label"
 }

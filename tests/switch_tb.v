@@ -142,7 +142,7 @@ module switch_tb;
   integer errors = 0;
 
   task error;
-    input [8*80-1:0] message;
+    input [8*160-1:0] message;
     begin
       errors = errors + 1;
       if (errors <= 30) begin
@@ -204,6 +204,8 @@ module switch_tb;
   real min_low = 1.0e9;
   real min_high_time = 0.0;
   real min_low_time = 0.0;
+  reg switch_value = 1'b0;
+  integer switch_source = 0;
 
   task report_phase;
     input [8*4-1:0] kind;
@@ -240,6 +242,14 @@ module switch_tb;
       end
     end
     switch_edge = $realtime;
+    switch_value = switch_out;
+    if (en_full === 1'b1 && en_hold === 1'b0) begin
+      switch_source = 1;
+    end else if (en_hold === 1'b1 && en_full === 1'b0) begin
+      switch_source = 2;
+    end else begin
+      switch_source = 0;
+    end
   end
 
   // the same at clk_core_out, behind the test mux and the tree, for the record
@@ -260,6 +270,9 @@ module switch_tb;
     end
     port_edge = $realtime;
   end
+
+  // clock points from the switch output to the registers and the port
+  `include "switch_points.vh"
 
   // completion: the first switch output edge from the new source, counted
   // from the last edge of hold_req toward that source
@@ -625,6 +638,7 @@ module switch_tb;
     $display("FIGURE switch_max_to_full_ns %0.3f", max_to_full);
     $display("FIGURE clk_core_out_min_high_ns %0.4f", port_min_high);
     $display("FIGURE clk_core_out_min_low_ns %0.4f", port_min_low);
+    report_points;
     if (errors == 0) begin
       $display("PASS");
     end else begin
@@ -632,5 +646,89 @@ module switch_tb;
     end
     $finish;
   end
+
+endmodule
+
+module clock_point (
+  input wire clock
+);
+
+  parameter NAME = "";
+  parameter LIMITED = 0;
+
+  localparam real NONE = 1.0e9;
+
+  real last_edge = 0.0;
+  integer last_source = 0;
+  reg matched;
+  integer source;
+  real width;
+  real delay;
+  real full_high = NONE;
+  real full_low = NONE;
+  real hold_high = NONE;
+  real hold_low = NONE;
+  real across = NONE;
+  real rise_delay = 0.0;
+  real fall_delay = 0.0;
+
+  // Each edge is matched to the last switch output edge, which must have the
+  // same direction. The wait lets the switch output record an edge that
+  // reaches this point in the same time step, as it does without delays.
+  always @(clock) begin
+    #0;
+    matched = 1'b0;
+    source = 0;
+    delay = $realtime - switch_tb.switch_edge;
+    if (clock !== 1'b0 && clock !== 1'b1) begin
+      if (switch_tb.checking) begin
+        switch_tb.error({NAME, " unknown"});
+      end
+    end else if (clock !== switch_tb.switch_value) begin
+      if (switch_tb.checking) begin
+        switch_tb.error({NAME, " edge does not follow the switch output"});
+      end
+    end else begin
+      matched = 1'b1;
+      source = switch_tb.switch_source;
+    end
+
+    if (switch_tb.checking && matched) begin
+      width = $realtime - last_edge;
+      if (source == 0 || source != last_source) begin
+        across = (width < across) ? width : across;
+      end else if (source == 1 && clock == 1'b0) begin
+        full_high = (width < full_high) ? width : full_high;
+      end else if (source == 1) begin
+        full_low = (width < full_low) ? width : full_low;
+      end else if (clock == 1'b0) begin
+        hold_high = (width < hold_high) ? width : hold_high;
+      end else begin
+        hold_low = (width < hold_low) ? width : hold_low;
+      end
+      if (clock == 1'b1) begin
+        rise_delay = (delay > rise_delay) ? delay : rise_delay;
+      end else begin
+        fall_delay = (delay > fall_delay) ? delay : fall_delay;
+      end
+    end
+    last_edge = $realtime;
+    last_source = source;
+  end
+
+  task report;
+    begin
+      if (full_high == NONE || full_low == NONE || hold_high == NONE || hold_low == NONE || across == NONE) begin
+        switch_tb.error({NAME, " missed a kind of phase"});
+      end
+      if (LIMITED) begin
+        $display("PHASE %0s: full rate high %0.4f low %0.4f, hold rate high %0.4f low %0.4f, across a switch %0.4f, delay rise %0.4f fall %0.4f ns, limit %0.2f ns",
+                 NAME, full_high, full_low, hold_high, hold_low, across, rise_delay, fall_delay, switch_tb.MIN_PHASE);
+      end else begin
+        $display("PHASE %0s: full rate high %0.4f low %0.4f, hold rate high %0.4f low %0.4f, across a switch %0.4f, delay rise %0.4f fall %0.4f ns, reported",
+                 NAME, full_high, full_low, hold_high, hold_low, across, rise_delay, fall_delay);
+      end
+    end
+  endtask
 
 endmodule
