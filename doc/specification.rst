@@ -919,13 +919,19 @@ Synthesis
 =========
 
 The block is synthesized flat against the slow-corner views, with the full-rate period of 8.51 ns, and the buffers
-that ABC inserts are removed afterwards. Synthesis keeps the clock switch, the test clock multiplexers, the clk_cfg
+that ABC inserts are removed afterwards. Every reader of standard-cell timing, from synthesis through each corner of
+the flow, sign-off, the hand-off views and the clock report to the delay files of the netlist simulations, uses the
+kit's own Liberty, revision 0.1.4. The ORFS platform carries an older characterization (0.1.3), with which release
+1.0 was closed; on that layout the kit's views read 0.119 ns less setup slack at slow (runs record kit-views-1). Synthesis keeps the clock switch, the test clock multiplexers, the clk_cfg
 gate, the clk_core_out buffer and every synchronizer as written. Without this, two synchronizers of one signal on one
 clock are merged into one.
 
 Each slice also keeps its own copy of the registers that are the same in every slice, such as the operation's
 valid, write and address bits, its old-value selects, and a, b and the half select at each stage. Flat synthesis
-would otherwise merge them into one copy that drives all four corridors across the die.
+would otherwise merge them into one copy that drives all four corridors across the die. The completion front keeps
+its own read-address register beside its forwarding compare in the same way. Merged into slice 3's copy, it made the
+compare read the address across the macro field, the worst setup path of release 1.0. The project's own checks count
+the nine bits of all five copies in the synthesized netlist.
 
 From the floorplan on, the cells from the clock ports to the switch output, the switch's enable registers, the test
 multiplexers, the clk_cfg gate and the clk_core_out buffer are dont_touch, and so is the net from the first stage of
@@ -1142,8 +1148,10 @@ SRAM timing and the early SRAM clock
 ------------------------------------
 
 The SRAM clock pins hang on their own branch of the core tree, ahead of the register mean. The planned advance is
-about 0.8 ns. The tree builder balances the branch by itself, and the project's clock report gives the advance of
-every SRAM clock pin on the final layout, at every mode and corner, as a reported figure without a limit. At the slow
+0.8 ns at slow. The branch is built as its own tree and set to that advance by the balancing step (see Clock tree).
+The clock report checks the advance of every SRAM clock pin on the final layout, in every mode, against 0.70 to
+0.95 ns at slow and 0.30 to 0.45 ns at fast, and reports it at typical. The fast band is the slow band scaled by the
+ratio of the tree's delays between the two corners, about 0.44. At the slow
 corner the read access is 6.56 ns (2.39 ns fast), and DIN must hold for 1.0 ns after the clock (0.40 ns fast) while its
 setup time is negative.
 
@@ -1174,7 +1182,19 @@ multiplexers, whose matched cells stay as they are, from three roots: the output
 tree), the output of the clk_cfg gate (clk_cfg tree) and the output of the fabric test multiplexer (fabric tree). The
 tree builder inserts buffers 250 um apart on long wires and clusters the sinks in groups of 8, which is also the
 fanout limit of the kit's Liberty, no more than 100 um across. The SRAM clock pins form their own branch (see SRAM
-timing and the early SRAM clock). While the tree is built the registers and the cells that hang on a tree lose their
+timing and the early SRAM clock). Before the tree is built, a sg13g2_buf_16 beside the root buffer takes them off
+the trunk onto the net clk_sram, and the tree builder builds that net's tree from the buffer. Left on the core tree,
+the SRAM pins were hung wherever the builder's macro clustering fell, 0.8 to 1.7 ns ahead of the registers from one
+placement to the next.
+
+Both stages of each synchronizer on a tree (the core, clk_cfg and fabric reset synchronizers and the switch's two
+clk_core synchronizers, six in all) hang on a leaf buffer of their own, a sg13g2_buf_2 placed beside them, whose
+input the tree builder takes for one sink. The net between the stages is kept, so hold repair cannot pad a skew
+between two leaves, and the tree once put the two stages of u_cfg_reset on opposite halves of the die. Placed side by
+side without the buffer, the builder's clustering still split two of the six pairs, and placed on one spot it left
+one stage of each pair without a clock. Both stages therefore arrive one small buffer later than the registers of
+the same tree. The tree stage stops if any synchronizer's stages are on different nets, and the clock report checks
+the same on the final layout. While the tree is built the registers and the cells that hang on a tree lose their
 dont_touch mark, and they get it back afterwards.
 
 A fixed sg13g2_buf_16 beside the core test multiplexer drives the core trunk. Without it the tree builder moved the
@@ -1190,12 +1210,18 @@ buffers that land on a macro to the nearest row. On the placement estimate this 
 and about 0.05 ns of the insertion delay depends on where that rounding puts buffers beside the macros, so a change of
 floorplan must be measured again.
 
-The tree builder balances each tree on its own. Left so, the clk_cfg gate hung at the end of the SRAM branch and its
-registers arrived about 1.2 ns after the core registers, and the fabric tree was about 1.2 ns shorter than the core
-tree, which put the fabric registers early against the clk_scan mean in shift mode. A balancing step after the tree
-moves the gate's clock input onto the core trunk beside the root buffer, puts a strong buffer after the gate and
-after the fabric multiplexer, and adds delay cells ahead of each of the two trees until its register mean lies within
-half a delay cell of the core register mean. The means are read from the late arrivals at the slow corner, because
+The tree builder balances each tree on its own, and it takes the clk_cfg gate and the SRAM branch's root buffer for
+register sinks at the end of a core branch. Left so, the clk_cfg registers arrived about 1.2 ns after the core
+registers, and the fabric tree was about 1.2 ns shorter than the core tree, which put the fabric registers early
+against the clk_scan mean in shift mode. A balancing step after the tree moves the gate's clock input and the SRAM
+branch's input onto the core trunk beside the root buffer, puts a strong buffer after the gate and after the fabric
+multiplexer, and adds delay cells ahead of the clk_cfg tree, the fabric tree and the SRAM branch. Cells are added
+coarse first, and each one stays only if it brings its tree closer to the target, so each mean ends within half the
+delay of the finest cell (a sg13g2_buf_1) of its target: the core register mean for the clk_cfg registers, the core
+registers' clk_scan mean for the fabric registers, and 0.8 ns ahead of the core register mean for the SRAM clock
+pins. The tree stage stops if the SRAM advance lies outside 0.70 to 0.95 ns at slow. The chains stay because the
+three trees start at different points (the gate, the fabric multiplexer and the trunk) and the builder balances no
+tree against another; their delays at each corner are in the clock report. The means are read from the late arrivals at the slow corner, because
 with both corners loaded OpenSTA gives a generated clock's early and fast latencies from the slow corner's source
 path.
 
@@ -1210,7 +1236,8 @@ Item                                              Target
 insertion delay, core tree, both rates            at most 2.7 ns
 skew over core and clk_cfg registers              at most 0.6 ns
 skew over the fabric stages                       at most 0.5 ns
-SRAM clock pins ahead of the register mean        about 0.8 ns, reported without a limit
+SRAM clock pins ahead of the register mean        0.70 to 0.95 ns at slow, 0.30 to 0.45 ns at fast
+synchronizer stages                               both on one leaf
 port registers from the mean arrival              within 0.5 ns
 ================================================  ==========================================
 
@@ -1381,18 +1408,21 @@ between the corridors and leave the regions' southern thirds empty; with them, a
 for 11% more global-route wire (run record global-route-5). Stronger screens of 45% and 35% spread the units further and
 overflowed the corridors.
 
-Every incremental global route with overflow left costs many minutes here, so nothing is repaired between global
-and detailed routing. Antennas are repaired on the detailed routes, in up to three rounds of diodes and rerouting.
-The repair of slew, capacitance, setup and hold follows on the routed database (see Repair on the routed database).
+Timing is closed before detailed routing. Every estimate of the flow (placement, the clock tree and global
+routing) takes the wire parasitics that sign-off extracts at the slow corner: the platform's per-layer and average
+figures are scaled by the ratios that release 1.0's layout gave between those estimates and sign-off's extraction,
+1.18 and 1.16 for capacitance on placement and global-route estimates and 0.70 and 0.87 for resistance. With the
+platform's figures the routed database of release 1.0 read -1.118 ns of setup at slow before the routed repair. After
+global routing, slew, capacitance, setup and hold are repaired on the global-route estimates with the margins of the
+tree stage, and the incremental routes that follow allow the overflow that detailed routing clears. Antennas are
+repaired on the detailed routes, in up to three rounds of diodes and rerouting. The repair on the routed database
+then mends what the extracted wires leave (see Repair on the routed database).
 
 Repair on the routed database
 -----------------------------
 
 After detailed routing the wires are extracted at both corners, and the flow reports slack and electrical
-violations. Synchronizer stages whose two flip-flops hang on different leaves of the tree are moved onto one leaf,
-because the net between them is kept and hold repair cannot pad it: the first stage takes the second stage's leaf,
-and a register from that leaf takes the first stage's, so every leaf keeps its fanout. Slew and capacitance are
-then repaired, setup with a margin of 0.03 ns and hold with 0.05 ns, the cells are legalized, the touched nets are
+violations. No clock net is changed after routing. Slew and capacitance are then repaired, setup with a margin of 0.03 ns and hold with 0.05 ns, the cells are legalized, the touched nets are
 routed again, antennas are repaired once more, and the wires are extracted and reported again.
 
 
@@ -1554,8 +1584,11 @@ layout figures.
      - within 0.5 ns
      - clock report and sign-off
    * - SRAM clock pins ahead of the register mean
-     - about 0.8 ns
-     - clock report, reported without a limit
+     - 0.70 to 0.95 ns at slow, 0.30 to 0.45 ns at fast (0.8 ns planned at slow)
+     - clock report, every mode at slow and fast, reported at typical
+   * - synchronizer stages on one clock leaf
+     - every synchronizer on a tree
+     - tree stage of the flow, and clock report on the final layout
    * - clk_core_out delay from the switch output, and its shortest phases at slow, typical and fast
      - reported without a limit
      - hand-off timing models by mode and corner; runs record core-out-phase-1; switch netlist simulation in runs

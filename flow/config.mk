@@ -14,6 +14,17 @@ export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
 
+# standard-cell timing: the kit's own Liberty (revision 0.1.4), not the
+# platform's older copy (0.1.3), in synthesis, every corner of the flow and
+# signoff alike
+stdcell_lib_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(stdcell_lib_dir)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(stdcell_lib_dir)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(stdcell_lib_dir)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# wire parasitics of every estimate, scaled to signoff's slow extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Setup closes at the slow corner and hold at both, so the flow repairs with
 # both loaded, and synthesis maps against the slow views.
 export CORNERS = slow fast
@@ -63,15 +74,17 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PLACE_DENSITY = 0.60
 # Repair at placement leaves room for the longer routed wires, so that the
-# repair after global routing, whose incremental routes are slow here, has
-# little left to do. The kit's slow Liberty allows 2.507 ns of slew; at a
+# repair after global routing has little left to do. The kit's slow Liberty allows 2.507 ns of slew; at a
 # margin of 15% the routed layout of commit d028380 had 595 pins over 1.2 ns
 # and missed setup by 0.17 ns at slow on a nand4_1 that drove 540 um of wire
 # to the slice read address with a 2.0 ns slew. At 50% repair buffers every
 # net past 1.25 ns. The setup margin at the clock tree leaves room for the
 # routed wires too.
 export SLEW_MARGIN = 50
-export CAP_MARGIN = 15
+# The SRAM outputs allow 64 fF. Repair before routing buffers them, and every
+# other net, from 75% of its limit, so that the routed wires stay within it
+# without repair after routing.
+export CAP_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
@@ -86,7 +99,7 @@ export SKIP_REPORT_METRICS = 1
 # macros and detailed placement moves the few covered buffers aside.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
 	-sink_clustering_size 8 -sink_clustering_max_diameter 100 -clustering_exponent 2 \
-	-wire_unit 25 -apply_ndr none -no_obstruction_aware -clk_nets {clk_core clk_cfg clk_fab_tree}
+	-wire_unit 25 -apply_ndr none -no_obstruction_aware -clk_nets {clk_core clk_sram clk_cfg clk_fab_tree}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -106,7 +119,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# slew, capacitance, setup and hold repaired on the extracted routed wires
-# in place of global-route estimates
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is closed before detailed routing, on global-route estimates at the
+# slow corner's wire parasitics, and the ECO on the extracted routed wires
+# mends what is left.
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl

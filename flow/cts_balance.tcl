@@ -104,30 +104,35 @@ proc remove_stage {stage} {
   estimate_parasitics -placement
 }
 
-# Adds delay cells after a driver, coarse ones first, until the gap that
-# gap_script returns is within half a cell's delay. A cell that overshoots
-# by more than that is taken out again and a finer one is tried.
+# Adds delay cells after a driver, one at a time, each the cell among a
+# delay gate, a smaller delay gate and a buffer that leaves the gap that
+# gap_script returns closest to zero, and stops when none of them narrows it.
+# The gap then ends within half a delay of the finest cell.
 proc fill_gap {driver gap_script prefix} {
   set added 0
-  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
-    while {$added < 12} {
-      set gap [eval $gap_script]
-      if {$gap <= 0.0} {
-        return $added
-      }
+  while {$added < 12} {
+    set gap [eval $gap_script]
+    if {$gap <= 0.0} {
+      break
+    }
+    set best ""
+    set best_left $gap
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
       set stage [insert_stage $driver $master ${prefix}_$added]
       set left [eval $gap_script]
-      set step [expr {$gap - $left}]
-      if {$left < -0.5 * $step || $step <= 0.0} {
-        remove_stage $stage
-        break
-      }
-      utl::info FLW 41 [format "clock balance: %s (%s) adds %.3f ns, %.3f ns left" [$stage getName] $master $step $left]
-      incr added
-      if {$left < 0.5 * $step} {
-        return $added
+      remove_stage $stage
+      if {abs($left) < abs($best_left)} {
+        set best $master
+        set best_left $left
       }
     }
+    if {$best eq ""} {
+      break
+    }
+    set stage [insert_stage $driver $best ${prefix}_$added]
+    set left [eval $gap_script]
+    utl::info FLW 41 [format "clock balance: %s (%s) adds %.3f ns, %.3f ns left" [$stage getName] $best [expr {$gap - $left}] $left]
+    incr added
   }
   return $added
 }
@@ -137,6 +142,20 @@ set ::cfg_pins [clock_pins clk_cfg]
 set ::fabric_pins [clock_pins clk_fab]
 report_means "as built"
 
+# SRAM branch onto the trunk
+# The tree builder hangs the branch's root buffer on a leaf of the core tree
+# like a register. Its input moves to the root buffer's output first, since
+# the extra load on the trunk moves the core register mean.
+set root [$block findInst clk_core_root_buffer]
+set branch [$block findInst clk_sram_root_buffer]
+set branch_input [$branch findITerm A]
+set old_net [$branch_input getNet]
+$branch_input disconnect
+$branch_input connect [[$root findITerm X] getNet]
+utl::info FLW 48 "clock balance: clk_sram_root_buffer/A moved from [$old_net getName] to [[[$root findITerm X] getNet] getName]"
+estimate_parasitics -placement
+report_means "SRAM branch on the trunk"
+
 # clk_cfg gate onto the trunk
 # The gate's clock comes from the root buffer's output, beside it, instead
 # of a leaf of the macro branch. A strong buffer at the gate's output drives
@@ -144,7 +163,6 @@ report_means "as built"
 # the clk_cfg registers are then early. Gate delay and delay cells scale
 # alike between corners, so the fast corner follows.
 set gate [$block findInst u_cfg_gate.gate]
-set root [$block findInst clk_core_root_buffer]
 set gate_clock [$gate findITerm CLK]
 set old_net [$gate_clock getNet]
 $gate_clock disconnect
@@ -163,5 +181,23 @@ set fabric_drive [insert_stage [$fabric_mux findITerm X] sg13g2_buf_16 clk_fab_d
 report_means "fabric root buffered"
 set fabric_cells [fill_gap [$fabric_mux findITerm X] {expr {$::scan_core_mean - [late_mean clk_scan $::fabric_pins]}} clk_fab_delay]
 
+# SRAM advance
+# Delay cells after the branch's root buffer set the SRAM clock pins 0.8 ns
+# ahead of the core register mean, the advance that the read path and the
+# DIN hold are planned with.
+set ::sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "name == A_CLK || name == B_CLK"]
+set ::sram_advance 0.80
+proc sram_gap {} {
+  return [expr {$::core_mean - $::sram_advance - [late_mean clk_core $::sram_pins]}]
+}
+utl::info FLW 49 [format "clock balance: SRAM clock pins %.3f ns ahead of the core register mean before delay cells" \
+  [expr {$::core_mean - [late_mean clk_core $::sram_pins]}]]
+set sram_cells [fill_gap [$branch findITerm X] sram_gap clk_sram_delay]
+set advance [expr {$::core_mean - [late_mean clk_core $::sram_pins]}]
+utl::info FLW 50 [format "clock balance: SRAM clock pins %.3f ns ahead of the core register mean" $advance]
+if {$advance < 0.70 || $advance > 0.95} {
+  utl::error FLW 51 [format "SRAM clock advance %.3f ns lies outside 0.70 to 0.95 ns." $advance]
+}
+
 report_means balanced
-utl::info FLW 43 "clock balance: $cfg_cells delay cells ahead of the clk_cfg tree, $fabric_cells ahead of the fabric tree"
+utl::info FLW 43 "clock balance: $cfg_cells delay cells ahead of the clk_cfg tree, $fabric_cells ahead of the fabric tree, $sram_cells ahead of the SRAM branch"

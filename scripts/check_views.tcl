@@ -8,7 +8,8 @@ set step $::env(CHECK_STEP)
 
 # kit Liberty by corner, as the models were written with
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-set cells $platform/lib
+# standard-cell timing from the kit's own Liberty (revision 0.1.4)
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set libraries(slow) [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib $srams/${sram}_slow_1p08V_125C.lib]

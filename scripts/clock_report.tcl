@@ -64,6 +64,24 @@ set core_skew_limit [limit CLOCK_SKEW_CORE_MAX 0.6]
 set fabric_skew_limit [limit CLOCK_SKEW_FABRIC_MAX 0.5]
 set port_offset_limit [limit CLOCK_PORT_OFFSET_MAX 0.5]
 
+# SRAM clock advance on the register mean, at slow and fast
+# The plan puts the SRAM clock pins about 0.8 ns ahead at slow. These bands
+# are the clock report's own, and either end can be tightened from the
+# environment. Typical stays a reported figure.
+proc advance_limits {name low high} {
+  set least [setting ${name}_MIN $low]
+  set most [setting ${name}_MAX $high]
+  if {![string is double -strict $least] || ![string is double -strict $most] ||
+      $least < $low || $most > $high || $least > $most} {
+    stop "limit $name" "$least to $most is not a band within $low to $high ns"
+  }
+  return [list $least $most]
+}
+
+set sram_advance_limits [dict create \
+  slow [advance_limits CLOCK_SRAM_ADVANCE_SLOW 0.70 0.95] \
+  fast [advance_limits CLOCK_SRAM_ADVANCE_FAST 0.30 0.45]]
+
 # clocks that must reach their registers in each mode
 set clocks_of_mode {full {clk_core clk_cfg clk_fab} hold {clk_core clk_cfg clk_fab} shift {clk_scan}}
 set insertion_modes {full hold}
@@ -77,7 +95,8 @@ set core_root u_core_mux.mux/X
 set fabric_root u_fab_mux.mux/X
 
 # Liberty of the corner
-set cells $platform/lib
+# standard-cell timing from the kit's own Liberty (revision 0.1.4)
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 switch -- $corner {
@@ -189,6 +208,68 @@ foreach {name root} [list core $core_root fabric $fabric_root] {
   }
 }
 
+# synchronizer stages on one clock net
+# The net between two stages is kept, so hold repair cannot pad a skew
+# between their leaves. A first stage is the register named stage1 inside a
+# synchronizer. The name must match as a whole, because the fabric
+# pipeline's u_fab_stage1 registers hold the word too and are no
+# synchronizer.
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+}
+
+set clock_iterm_of [dict create]
+foreach pin $registers {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set clock_iterm_of [[$iterm getInst] getName] $iterm
+}
+set synchronizers 0
+set shared 0
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if {![regexp {(^|\.)stage1([.$\[]|$)} $name] || ![dict exists $clock_iterm_of $name]} {
+    continue
+  }
+  incr synchronizers
+  set first_net [net_name [dict get $clock_iterm_of $name]]
+  set seconds {}
+  foreach output [$first getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" &&
+          [dict exists $clock_iterm_of [[$load getInst] getName]]} {
+        lappend seconds [[$load getInst] getName]
+      }
+    }
+  }
+  if {![llength $seconds]} {
+    verdict "synchronizer $name" 0 "no register takes its output at D"
+    continue
+  }
+  set apart 0
+  foreach second $seconds {
+    set second_net [net_name [dict get $clock_iterm_of $second]]
+    if {$second_net ne $first_net} {
+      verdict "synchronizer $name" 0 "clock on $first_net, second stage $second on $second_net"
+      incr apart
+    }
+  }
+  if {!$apart} {
+    incr shared
+  }
+}
+set figure "$shared of $synchronizers synchronizers with both stages on one clock net"
+if {!$synchronizers} {
+  verdict "synchronizer leaves" 0 "no register named stage1"
+} elseif {$shared == $synchronizers} {
+  verdict "synchronizer leaves" 1 $figure
+} else {
+  note "synchronizer leaves" $figure
+}
+
 # arrival at every register and macro clock pin
 # Each arrival is the mean of the early and the late latency of the active
 # edge, measured from the clock's source port, as the port budgets count it.
@@ -284,16 +365,109 @@ foreach sink $macro_pins {
     continue
   }
   dict for {clock time} [dict get $arrival $sink] {
-    lappend offsets [expr {$time - [dict get $register_mean $clock]}]
+    lappend offsets [list [expr {$time - [dict get $register_mean $clock]}] $sink]
   }
 }
 set wanted [expr {2 * [llength [get_cells -quiet -hierarchical -filter "ref_name == $sram"]]}]
 if {[llength $offsets] != $wanted || $wanted == 0} {
   verdict "sram clocks" 0 "[llength $offsets] of $wanted SRAM clock pins have an arrival"
 } else {
-  lassign [statistics $offsets] least most mean
+  lassign [statistics [lmap entry $offsets {lindex $entry 0}]] least most mean
   note "sram clocks" [format "%d pins from %+.3f to %+.3f ns of the register mean, %+.3f ns on average" \
     [llength $offsets] $least $most $mean]
+  if {[dict exists $sram_advance_limits $corner]} {
+    lassign [dict get $sram_advance_limits $corner] low high
+    set outside 0
+    foreach entry $offsets {
+      lassign $entry offset sink
+      set advance [expr {-$offset}]
+      if {$advance < $low || $advance > $high} {
+        verdict "sram advance $sink" 0 [format "%.3f ns ahead of the register mean (limit %s to %s ns)" $advance $low $high]
+        incr outside
+      }
+    }
+    if {!$outside} {
+      verdict "sram advance" 1 [format "%d pins %.3f to %.3f ns ahead of the register mean (limit %s to %s ns)" \
+        [llength $offsets] [expr {-$most}] [expr {-$least}] $low $high]
+    }
+  }
+}
+
+# delay chains ahead of the clk_cfg, fabric and SRAM trees
+# The balancing step inserts each new delay cell at the driver, so a chain
+# is ordered by its connections and not by the numbers in its names.
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm is${direction}Signal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc late_arrivals {inst direction transition} {
+  set iterm [signal_iterm $inst $direction]
+  set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+  if {![llength $pin]} {
+    return {}
+  }
+  return [::clock_arrival::edges [lindex [$pin vertices] 0] $transition max]
+}
+
+foreach prefix {clk_cfg clk_fab clk_sram} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_delay_* [$inst getName]] || [$inst getName] eq "${prefix}_drive_buffer"} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    note "delay chain $prefix" "no ${prefix}_delay or ${prefix}_drive_buffer cells in the layout"
+    continue
+  }
+  set next [dict create]
+  set fed {}
+  foreach inst $cells {
+    set output [signal_iterm $inst Output]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $cells [$load getInst]] >= 0} {
+        dict set next $inst [$load getInst]
+        lappend fed [$load getInst]
+      }
+    }
+  }
+  foreach first $cells {
+    if {[lsearch -exact $fed $first] >= 0} {
+      continue
+    }
+    set last $first
+    set count 1
+    while {[dict exists $next $last] && $count <= [llength $cells]} {
+      set last [dict get $next $last]
+      incr count
+    }
+    set delays {}
+    foreach transition {rise fall} {
+      set start [late_arrivals $first Input $transition]
+      set delay ""
+      dict for {key time} [late_arrivals $last Output $transition] {
+        if {[dict exists $start $key]} {
+          set step [expr {1e9 * ($time - [dict get $start $key])}]
+          set delay [expr {$delay eq "" ? $step : max($delay, $step)}]
+        }
+      }
+      lappend delays $delay
+    }
+    set span "$count [expr {$count == 1 ? "cell" : "cells"}] from [$first getName] to [$last getName]"
+    if {"" in $delays} {
+      note "delay chain $prefix" "$span, no clock arrival through it in this mode"
+    } else {
+      note "delay chain $prefix" [format "%s, %.3f ns rise and %.3f ns fall from input to output" $span {*}$delays]
+    }
+  }
 }
 
 # port registers against the mean of their clock

@@ -28,6 +28,15 @@ for corner in slow typ fast; do
     openroad -exit -no_splash -threads 4 scripts/write_sdf.tcl
 done
 
+run copies sh scripts/check_copies.sh $results/1_2_yosys.v
+
+# slack on the flow's own estimates after the tree and after global routing,
+# for the correlation with the routed and extracted figures
+run slack_tree env STAGE_ODB=$results/4_cts.odb STAGE_ESTIMATE=placement STAGE_LABEL=tree \
+  openroad -exit -no_splash -threads 4 scripts/stage_slack.tcl
+run slack_global_route env STAGE_ODB=$results/5_1_grt.odb STAGE_ESTIMATE=global_route STAGE_LABEL="global route" \
+  openroad -exit -no_splash -threads 4 scripts/stage_slack.tcl
+
 run fourstate sh scripts/sim_fourstate.sh $netlist
 run core_reset sh scripts/sim_core_reset.sh $netlist
 run scan_shift sh scripts/sim_scan.sh $netlist

@@ -25,7 +25,8 @@ set odb [setting VIEWS_ODB $results/6_final.odb]
 set out [setting VIEWS_OUT build/views]
 
 # Liberty by corner
-set cells $platform/lib
+# standard-cell timing from the kit's own Liberty (revision 0.1.4)
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set libraries(slow) [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib $srams/${sram}_slow_1p08V_125C.lib]
