@@ -1422,8 +1422,12 @@ Repair on the routed database
 -----------------------------
 
 After detailed routing the wires are extracted at both corners, and the flow reports slack and electrical
-violations. No clock net is changed after routing. Slew and capacitance are then repaired, setup with a margin of 0.03 ns and hold with 0.05 ns, the cells are legalized, the touched nets are
-routed again, antennas are repaired once more, and the wires are extracted and reported again.
+violations. No clock net is changed after routing. Slew and capacitance are then repaired, setup with a margin of
+0.05 ns and hold with 0.08 ns, the cells are legalized, the touched nets are
+routed again, antennas are repaired once more, and the wires are extracted and reported again. This is done twice,
+and a third time when setup is still missed, or with hold repair alone when hold is under 0.07 ns or a slew
+violation is left. Setup repair there sizes and buffers but swaps no pins, because a swapped pin leaves its nets
+without extracted parasitics and the swap then looks better than it routes.
 
 
 Scan

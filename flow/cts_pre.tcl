@@ -85,7 +85,8 @@ $branch setPlacementStatus PLACED
 # The net between two synchronizer stages is kept, so hold repair cannot pad a
 # skew between their leaves. Each synchronizer on a tree therefore gets a leaf
 # buffer of its own, placed with both stages, and the tree builder takes the
-# buffer's input for one sink. Placed side by side without it, the tree's sink
+# buffer's input for one sink. The buffer and its net must not share a name,
+# or a SPEF reader takes the net's nodes for the buffer's pins. Placed side by side without it, the tree's sink
 # clustering still split two of them, and placed on one spot it left one
 # stage without a clock.
 set tree_nets [list $trunk [$block findNet clk_cfg] [$block findNet clk_fab_tree]]
@@ -112,7 +113,7 @@ foreach first [$block getInsts] {
     continue
   }
   set name clk_sync_leaf_$leaves
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
   set leaf [odb::dbNet_create $block $name]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $clock

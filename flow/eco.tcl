@@ -1,9 +1,7 @@
 # repair on the routed database
-# The repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR): its
-# incremental routes took over 40 minutes here, and global-route parasitics
-# read setup about 0.6 ns worse than extracted wires. Slew, capacitance,
-# setup and hold are repaired here instead, on wires extracted after detailed
-# routing, and only the touched nets are routed again.
+# Timing is closed before routing. Slew, capacitance, setup and hold left on
+# the wires extracted after detailed routing are repaired here, and only the
+# touched nets are routed again.
 
 # ECO process
 # The stage runs in an OpenROAD process of its own, started on the detailed
@@ -390,7 +388,11 @@ proc eco_round {round {hold_only 0}} {
     foreach net $kept {
       $net setDoNotTouch 0
     }
-    repair_timing -setup_margin 0.05 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
+    # Swapped pins leave their nets without extracted parasitics, so the
+    # swap looks better than it routes: in the flow of commit 726ca56 two
+    # swaps read +0.057 ns on u_readout.ro_b[6] and -0.024 ns once routed
+    # and extracted again, in each of three rounds.
+    repair_timing -setup_margin 0.05 -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -skip_pin_swap -verbose
   }
   detailed_placement
   # An incremental route runs 50 rounds against the overflow left unless
@@ -412,9 +414,13 @@ proc eco_round {round {hold_only 0}} {
 
 eco_round 1
 eco_round 2
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew_violations [sta::max_slew_violation_count]
-if {$hold < $hold_floor || $slew_violations > 0} {
+if {$setup < 0.0} {
+  puts [format "eco: setup %.3f ns after round 2" $setup]
+  eco_round 3
+} elseif {$hold < $hold_floor || $slew_violations > 0} {
   puts [format "eco: hold %.3f ns and %d slew violations after round 2 (hold floor %.2f ns)" $hold $slew_violations $hold_floor]
   eco_round 3 1
 }
