@@ -8,8 +8,9 @@ reconstruction for single and double loss with the reset member table, forwardin
 cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the SRAM read at the slow corner with the
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
 revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
-that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. Every fault below except fault 16 is fixed in the Crocus-DRE
-specification. Fault 16 is kept as a stated limitation and stays open.
+that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. A review of release 1.0's hand-off found faults 18 to 23.
+Every fault below except faults 16 and 23 is fixed in the Crocus-DRE specification. Fault 16 is kept as a stated
+limitation and fault 23 stays open.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
 
@@ -187,3 +188,60 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        head (beat counter, member state of each slot, the member's coefficient and parity flag) is an AND-OR of
        these. No cycle or function changes: the drain latency stays 7 cycles.
      - bench (every run), coverage and mutants; whole flow and signoff of the change.
+   * - 18
+     - The flow, sign-off, the views and the clock report timed with the ORFS platform's copy of the standard-cell
+       Liberty (revision 0.1.3), while the kit's current views are revision 0.1.4, a new characterization. Release
+       1.0's layout, +0.070 ns of setup at slow with 0.1.3, reads -0.049 ns with 0.1.4 (runs record kit-views-1).
+     - serious
+     - Every reader of standard-cell timing uses the kit's 0.1.4 files: synthesis, the flow's corners, a
+       [[corner]] with the kit's lib for each of sign-off's three corners, the views and their checks, the clock
+       report and the delay files.
+     - runs record kit-views-1 (release 1.0 read with 0.1.4); the whole flow and sign-off of release 1.1.
+   * - 19
+     - Timing was closed by the repair on the routed database. The estimates before routing took the platform's
+       wire parasitics, about 1.18 times less capacitance than sign-off extracts at slow, and nothing was repaired
+       after global routing: release 1.0's routed database read -1.118 ns (TNS -14.31 ns) at slow before that
+       repair, which added 142 cells and buffered SRAM outputs for capacitance.
+     - serious
+     - Every estimate takes wire parasitics scaled to sign-off's slow extraction (measured on release 1.0's layout),
+       slew, capacitance, setup and hold are repaired after global routing, and repair before routing buffers every
+       net from 75% of its capacitance limit, which covers the SRAM outputs' 64 fF.
+     - slack on the tree and global-route estimates (own checks), against the routed figures before and after the
+       repair on the routed database and sign-off's (runs record correlation-1).
+   * - 20
+     - The repair on the routed database moved a synchronizer's first stage onto its second stage's clock leaf and
+       hung another register where the first stage had been, without a check of that register's new arrival. It
+       hid a hold miss that the tree made: -0.208 ns at fast between the stages of u_cfg_reset (runs record
+       detailed-route-1), which the tree had put on opposite halves of the die.
+     - serious
+     - Each synchronizer on a tree gets its own leaf buffer before the tree is built, placed with both stages, and
+       the post-route move is deleted. No clock net changes after routing.
+     - the tree stage stops on a pair on two nets; the clock report checks every synchronizer on the final layout
+       (seen to fail on release 1.0's tree stage, four pairs apart).
+   * - 21
+     - The SRAM clock advance, which the read path and the DIN hold rely on, was set by nothing: the tree builder's
+       macro clustering gave 1.4 to 1.7 ns in one tree (runs record clock-tree-1) and 0.78 to 0.87 ns in
+       release 1.0, and the clock report gave it no limit.
+     - medium
+     - The SRAM clock pins have their own branch, whose root the balancing step puts on the trunk with delay cells
+       for 0.8 ns ahead of the core register mean. The tree stage stops outside 0.70 to 0.95 ns at slow.
+     - clock report, every mode, limits 0.70 to 0.95 ns at slow and 0.30 to 0.45 ns at fast (seen to fail with
+       tightened bands).
+   * - 22
+     - Synthesis merged the completion front's read-address register into slice 3's equal copy, so the forwarding
+       compare read the address across the macro field: the worst setup path of release 1.0, u_slice3.r_addr[8] to
+       u_cpl_in.op_use_old, +0.070 ns at slow.
+     - serious (setup at slow)
+     - The completion front's register is kept in synthesis, as the slices' copies already were.
+     - own check of the synthesized netlist for all five copies (seen to fail on release 1.0's netlist).
+   * - 23
+     - The core test multiplexer (sg13g2_mux2_2) behind the switch adds 47.6 ps of rise and fall difference at slow,
+       so the core registers see a shortest low phase of 4.160 ns at slow and clk_core_out 4.197 ns, while the
+       switch output gives 4.250 ns (switch netlist simulation with SDF on release 1.0's layout).
+     - medium
+     - Open. A NOR-NOR stage in place of the multiplexer was estimated, from the kit's Liberty and release 1.0's
+       wires, to remove the multiplexer's part at the root buffer (-7.7 ps against +54.2 ps at slow), for about
+       4.222 ns at the registers and 4.251 / 4.259 ns at clk_core_out; it was not built. The tree itself adds 22 to
+       35 ps at slow, so no stage in place of the multiplexer brings the register pins to 4.25 ns.
+     - switch netlist simulation with SDF, which reports the shortest phases at the switch output, the multiplexer,
+       30 sampled registers and clk_core_out at three corners.

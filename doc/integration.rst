@@ -17,7 +17,9 @@ each mode and corner, so that every view sees the Liberty and parasitics of its 
 a view is missing.
 
 The corners are those of the kit: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, with the SRAM
-at -55 C).
+at -55 C). Standard-cell timing comes from the kit's own Liberty, revision 0.1.4, in the views as in the flow and
+sign-off, and the chip must time the block with the same revision. Release 1.0 was closed with the ORFS platform's
+older copy (0.1.3).
 
 .. list-table::
    :header-rows: 1
@@ -89,21 +91,32 @@ through every switch. In shift mode clk_core_out carries clk_scan.
 clk_core_out leaves the block after the core clock tree and an output buffer. Its delay from the clock port is the
 arc to clk_core_out in the timing model of each mode and corner, and the chip closes the neighbours' paths with those
 models. The hand-off constraints define clk_core_out as a generated clock on its port, from the core clock (from
-clk_scan in shift). The shortest phases of clk_core_out in the switch netlist simulation with delays from the
-routed layout of release 1.0 (runs record signoff-6), at full rate:
+clk_scan in shift). The switch netlist simulation with delays from the routed layout reports the shortest phases at
+the switch output, at the core test multiplexer's output, at 27 core registers sampled across the slices, the
+completion front, the readout, the output buffer, the sequencer, the descriptor input, the event counters and the
+switch, at 3 registers of the register block on clk_cfg, and at clk_core_out. On the layout of release 1.0 (runs
+record signoff-6), shortest high / low phase in ns:
 
-=======  ==================  =================
-Corner   shortest high (ns)  shortest low (ns)
-=======  ==================  =================
-slow     4.313               4.197
-typical  4.297               4.213
-fast     4.285               4.225
-=======  ==================  =================
+===========================  =================  =================  =================
+Point                        Slow               Typical            Fast
+===========================  =================  =================  =================
+full rate
+switch output (limit 4.25)   4.260 / 4.250      4.258 / 4.252      4.257 / 4.253
+core test mux output         4.307 / 4.203      4.290 / 4.220      4.278 / 4.232
+core registers               4.337 / 4.160      4.324 / 4.179      4.297 / 4.208
+register block (clk_cfg)     4.283 / 12.735     4.273 / 12.746     4.271 / 12.747
+clk_core_out                 4.313 / 4.197      4.297 / 4.213      4.285 / 4.225
+hold rate
+switch output                9.996 / 10.004     9.994 / 10.006     9.997 / 10.003
+core registers               10.073 / 9.914     10.060 / 9.933     10.037 / 9.958
+clk_core_out                 10.049 / 9.951     10.033 / 9.967     10.025 / 9.975
+===========================  =================  =================  =================
 
-The falling edge reaches the port about 54, 42 and 29 ps later than the rising edge at slow, typical and fast, most
-of it in the core test multiplexer (runs record core-out-phase-1, on the layout of signoff-4). The 4.25 ns limit
-applies to the switched clock inside the block, which meets it. clk_core_out's phases are reported without a limit,
-so the neighbours' minimum pulse widths must be checked against them. During a switch clk_core_out pauses with the
+The falling edge reaches the core registers 77 to 90 ps later than the rising edge at slow, 66 to 73 ps at typical
+and 40 to 45 ps at fast, about 47 ps of it in the core test multiplexer (runs record core-out-phase-1) and the rest
+in the tree. The 4.25 ns limit is checked at the switch output, which meets it. Behind the multiplexer the core
+registers see a low phase down to 4.160 ns at slow, and this is an open item of the design review (fault 23). The
+register pins and clk_core_out are reported without a limit, so the neighbours' minimum pulse widths must be checked against them. During a switch clk_core_out pauses with the
 core clock, for up to about 85 ns.
 
 The register bus runs on clk_cfg, which is half the core clock and is not brought out. The register bus master runs

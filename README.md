@@ -79,6 +79,9 @@ in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP
 
 `build/` may be a link to a scratch folder; nothing in it is committed.
 
+Release 1.0 stays reproducible from its own commit, whose files still time with the ORFS platform's Liberty:
+`git clone` the repository, `git checkout 9a22e9e`, and run `make signoff` there with an empty `build/`.
+
 ## Layout of the repository
 
 rtl/ holds one module per file, tb/ the self-checking bench, tests/ the unit benches and their cases, model/ the
