@@ -1428,6 +1428,10 @@ routed again, antennas are repaired once more, and the wires are extracted and r
 and a third time when setup is still missed, or with hold repair alone when hold is under 0.07 ns or a slew
 violation is left. Setup repair there sizes and buffers but swaps no pins, because a swapped pin leaves its nets
 without extracted parasitics and the swap then looks better than it routes.
+An antenna violation that three rounds of diodes leave on an input port's net gets a buffer beside the pin, whose
+output then carries the long wire, and the touched nets are routed and extracted again. In the layout of runs record
+signoff-7 the diodes for fab_in_data[64], whose hold buffer sat in the top row with no free site near its input,
+all landed away from the gate.
 
 
 Scan

@@ -425,6 +425,73 @@ if {$setup < 0.0} {
   eco_round 3 1
 }
 
+# antenna violations left on input ports
+# Diodes did not mend an input port's wire to a hold buffer in the top row:
+# fab_in_data[64] in the flow of commit 7f0649b kept a Metal4 ratio of 202.7
+# against 200 after ten diodes in three rounds, which all landed away from
+# the gate. A buffer beside the pin takes the long wire on its output, whose
+# diffusion protects it; on that layout this left no violation.
+proc eco_antenna_nets {} {
+  set report $::env(REPORTS_DIR)/5_eco_antennas.log
+  check_antennas -report_file $report
+  set names {}
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $in
+  return $names
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers 0
+set antenna_nets [eco_antenna_nets]
+if {[llength $antenna_nets]} {
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach name $antenna_nets {
+    set net [$block findNet $name]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} {
+      puts "eco: antenna violation on $name, not an input port net, left"
+      continue
+    }
+    set pin [lindex [[lindex [[lindex $bterms 0] getBPins] 0] getBoxes] 0]
+    set buffer [odb::dbInst_create $block $master antenna_port_buffer_$port_buffers]
+    set output [odb::dbNet_create $block antenna_port_net_$port_buffers]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: antenna violation on $name, buffered beside its pin"
+    incr port_buffers
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations 3
+  if {$port_buffers} {
+    detailed_route {*}$route_args
+    eco_extract antenna
+    eco_report antenna
+  }
+  set left [llength [eco_antenna_nets]]
+  if {$left} {
+    utl::warn FLW 57 "eco: $left nets still break an antenna rule."
+  }
+}
+
 # the rest of the detailed route step
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
