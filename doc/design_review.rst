@@ -9,8 +9,8 @@ cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the S
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
 revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
 that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. A review of release 1.0's hand-off found faults 18 to 23.
-Every fault below except faults 16 and 23 is fixed in the Crocus-DRE specification. Fault 16 is kept as a stated
-limitation and fault 23 stays open.
+Every fault below except faults 16, 21 and 23 is fixed in the Crocus-DRE specification. Fault 16 is kept as a stated
+limitation, and faults 21 and 23 stay open.
 
 Tests named in the last column are runs of the top-level testbench (bench runs) or the project's own scripts.
 
@@ -215,9 +215,12 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        detailed-route-1), which the tree had put on opposite halves of the die.
      - serious
      - Each synchronizer on a tree gets its own leaf buffer before the tree is built, placed with both stages, and
-       the post-route move is deleted. No clock net changes after routing.
+       the post-route move is deleted. No clock net changes after routing. The tree builder hangs those buffers high
+       on the tree (0.6 to 0.8 ns early in runs record signoff-7), so the balancing step adds delay cells after each
+       to its tree's register mean.
      - the tree stage stops on a pair on two nets; the clock report checks every synchronizer on the final layout
-       (seen to fail on release 1.0's tree stage, four pairs apart).
+       (seen to fail on release 1.0's tree stage, four pairs apart) and the core skew. Open until a whole run with
+       the delay cells passes the clock report.
    * - 21
      - The SRAM clock advance, which the read path and the DIN hold rely on, was set by nothing: the tree builder's
        macro clustering gave 1.4 to 1.7 ns in one tree (runs record clock-tree-1) and 0.78 to 0.87 ns in
@@ -226,7 +229,8 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - The SRAM clock pins have their own branch, whose root the balancing step puts on the trunk with delay cells
        for 0.8 ns ahead of the core register mean. The tree stage stops outside 0.70 to 0.95 ns at slow.
      - clock report, every mode, limits 0.70 to 0.95 ns at slow and 0.30 to 0.45 ns at fast (seen to fail with
-       tightened bands).
+       tightened bands). Open: in runs record signoff-7 the branch set to 0.770 ns on the tree's estimates read
+       0.63 ns routed (0.29 ns at fast), and the report failed.
    * - 22
      - Synthesis merged the completion front's read-address register into slice 3's equal copy, so the forwarding
        compare read the address across the macro field: the worst setup path of release 1.0, u_slice3.r_addr[8] to

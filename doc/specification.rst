@@ -1192,8 +1192,10 @@ clk_core synchronizers, six in all) hang on a leaf buffer of their own, a sg13g2
 input the tree builder takes for one sink. The net between the stages is kept, so hold repair cannot pad a skew
 between two leaves, and the tree once put the two stages of u_cfg_reset on opposite halves of the die. Placed side by
 side without the buffer, the builder's clustering still split two of the six pairs, and placed on one spot it left
-one stage of each pair without a clock. Both stages therefore arrive one small buffer later than the registers of
-the same tree. The tree stage stops if any synchronizer's stages are on different nets, and the clock report checks
+one stage of each pair without a clock. The builder takes each leaf buffer's input for a macro-like sink and hangs
+it high on the tree, so the balancing step adds delay cells after each leaf buffer until the pair lies within half a
+cell of its tree's register mean. Without them the pairs arrived 0.6 to 0.8 ns ahead of the mean in the layout of
+runs record signoff-7, for 0.961 ns of core skew at slow. The tree stage stops if any synchronizer's stages are on different nets, and the clock report checks
 the same on the final layout. While the tree is built the registers and the cells that hang on a tree lose their
 dont_touch mark, and they get it back afterwards.
 

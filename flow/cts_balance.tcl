@@ -199,5 +199,37 @@ if {$advance < 0.70 || $advance > 0.95} {
   utl::error FLW 51 [format "SRAM clock advance %.3f ns lies outside 0.70 to 0.95 ns." $advance]
 }
 
+# synchronizer leaves onto their tree's mean
+# The tree builder takes each synchronizer's leaf buffer for a macro-like
+# sink and hangs it high on the tree: in the flow of commit 7f0649b the six
+# pairs arrived 0.6 to 0.8 ns ahead of the register mean, for 0.961 ns of
+# core skew at slow. Delay cells after each leaf buffer put the pair on the
+# mean of its tree's registers.
+set sync_cells 0
+foreach buffer [$block getInsts] {
+  if {![string match clk_sync_leaf_*_buffer [$buffer getName]]} {
+    continue
+  }
+  set output [$buffer findITerm X]
+  set ::sync_pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ::sync_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[lsearch -exact $::fabric_pins [lindex $::sync_pins 0]] >= 0} {
+    set ::sync_clock clk_fab
+    set ::sync_target [late_mean clk_fab $::fabric_pins]
+  } else {
+    set ::sync_clock clk_core
+    set ::sync_target $::core_mean
+  }
+  set before [late_mean $::sync_clock $::sync_pins]
+  set added [fill_gap $output {expr {$::sync_target - [late_mean $::sync_clock $::sync_pins]}} [$buffer getName]_delay]
+  utl::info FLW 58 [format "clock balance: %s from %.3f to %.3f ns against the %s mean %.3f ns, %d delay cells" \
+    [$buffer getName] $before [late_mean $::sync_clock $::sync_pins] $::sync_clock $::sync_target $added]
+  incr sync_cells $added
+}
+
 report_means balanced
-utl::info FLW 43 "clock balance: $cfg_cells delay cells ahead of the clk_cfg tree, $fabric_cells ahead of the fabric tree, $sram_cells ahead of the SRAM branch"
+utl::info FLW 43 "clock balance: $cfg_cells delay cells ahead of the clk_cfg tree, $fabric_cells ahead of the fabric tree, $sram_cells ahead of the SRAM branch, $sync_cells after the synchronizer leaves"

@@ -23,7 +23,18 @@ PASS** (28 passed; lock, frozen, rebuilt, levels, faults and record not applicab
 signoff/pending empty (runs record signoff-6; the clone was made at 56d4b19 and moved to 9a22e9e, which changes only
 the floorplan check's scan chain tracer, before the views and checks ran), and `signoff run signoff/crocus_dre.toml --release` on that build ended
 **SIGNOFF PASS** (29 passed, record 24 of 24 against runs/signoff.csv; runs record release-2). The hand-off views read
-back with 79 passed, 0 failed (runs record views-2). Later commits add only run records and documents.
+back with 79 passed, 0 failed (runs record views-2).
+
+**Release 1.1, not yet signed off.** Later commits move every reader of standard-cell timing to the kit's Liberty
+(revision 0.1.4; release 1.0's layout reads -0.049 ns of setup at slow with it, runs record kit-views-1), close
+timing before routing on estimates scaled to signoff's slow extraction, build the SRAM clock branch and a leaf for
+each synchronizer in the tree stage instead of patching clock nets after routing, keep the completion front's own
+read-address register, and state the switch after a core reset as a limitation. `make signoff` from a clean clone of
+7f0649b (runs record signoff-7) met setup and hold in every mode and corner (+0.266 ns setup at slow, the routed
+repair recovering 0.29 ns instead of 1.19 ns), but failed one antenna net in signoff and the clock report's core skew
+(0.961 ns) and SRAM advance (0.63 ns at slow) in the own checks. The antenna fix (51879bb) and the synchronizer
+leaves' delay cells were checked on that layout and through the tree stage only; the SRAM advance still reads 0.14
+ns lower routed than on the tree's estimates. A release needs a whole clean run of the current commit.
 
 RTL freeze: commit 8e40684. Changes after it, each for a finding named in its commit: 868b039 (the clock switch counts
 from hold_req; design review row 14), dbf4733 (a short second core reset; design review row 15) and 558f578 (the
@@ -75,7 +86,7 @@ in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP
 | `make model` | the Murphi models of the slot protocol, the read-modify-write pipeline and the clock switch (outside CI) |
 | `make flow` | the whole flow to GDS; a stage is redone when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlists, SPEF, SDC by mode and corner and the pin order in build/views, then each view read back (scripts/check_views.sh) |
-| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); about three hours at 8 threads from a clean checkout, most of it the kit's DRC deck |
+| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); at 8 threads from a clean checkout the flow and views took 76 minutes and the signoff run about two hours, most of it the kit's DRC deck (runs record signoff-7) |
 
 `build/` may be a link to a scratch folder; nothing in it is committed.
 
@@ -93,20 +104,23 @@ specification, interface, integration notes, model notes and design review, and 
 
 signoff/pending is empty. Open, each with its run:
 
-- Setup at slow is +0.070 ns (signoff-6) on u_slice3.r_addr[8] to u_cpl_in.op_use_old: synthesis merged the equal
-  read-address registers of the completion front and the four slices into one, placed in slice 3, which the
-  completion front's forwarding compare reads across the macro field. Keeping the copies apart (a keep attribute)
-  was not tried.
-- Hold at fast is +0.057 ns (signoff-6), on the switch's own gate (u_switch.en_hold to u_switch.hold_nand); the ECO's
-  hold round added no cell there.
-- The flow and signoff time with the ORFS platform's copy of the standard-cell Liberty (revision 0.1.3); the kit's
-  own (0.1.4) read signoff-5's layout at -0.125 ns of setup at slow and +0.019 ns of hold at fast on the same
-  database and parasitics. Moving the flow and signoff's corners to the kit's views together is open; signoff-6's
-  layout was not read with the kit's views.
-- The ECO's first round repeats in the flow and alone (runs/eco-2.rst); rounds 2 and 3 were not compared.
-- clk_core_out's low phase is 4.197 ns at slow (signoff-6); no output stage was found that keeps both phases at
-  4.25 ns at all three corners (runs/core-out-phase-1.rst). The 4.25 ns limit applies to the switched clock, whose
-  shortest phase with SDF at slow is 4.250 ns.
+- Release 1.1 is not signed off (runs record signoff-7). The clock report fails on the synchronizer pairs, which the
+  tree builder hung 0.6 to 0.8 ns ahead of the register mean; the balancing step now adds delay cells after each
+  leaf buffer, run through the tree stage only (skew 0.302 ns and SRAM advance 0.746 to 0.754 ns at slow on the
+  tree's estimates, clock report 102 of 102 on that database). The SRAM clock advance read 0.770 ns on the tree's
+  estimates and 0.63 ns routed (0.29 ns at fast), under the 0.70 and 0.30 ns bands: routed, the register mean came
+  0.34 ns earlier than estimated (2.21 against 2.55 ns) and the SRAM pins 0.20 ns earlier. The estimates' clock wire
+  resistance is scaled like signal wires (0.70), which was measured on signal nets only; the tree's upper nets route
+  on upper layers with less resistance than estimated. A calibration of clock wires, or a second balance on the
+  global route's estimates, is not done. The antenna fix for input ports (51879bb) was checked on signoff-7's layout
+  only.
+- Hold at fast is +0.037 ns in signoff-7 on the switch's own gate (gating check, u_switch.en_hold to
+  u_switch.hold_nand), +0.057 ns in release 1.0.
+- The routed repair's first round repeats in the flow and alone (runs/eco-2.rst, and the same figures in signoff-7
+  and its repair run alone on that database at 4 threads); two whole runs from the same files were not compared.
+- The core registers see a shortest low phase of 4.161 ns at slow and clk_core_out 4.197 ns (signoff-7), behind the
+  core test multiplexer and the tree, while the switch output meets 4.25 ns (design review fault 23). A NOR-NOR stage
+  in place of the multiplexer was estimated at about 4.22 ns at the registers and was not built.
 - Four mutants survive signoff's draw (runs/mutants-1.rst), judged unobservable; no test was added.
 - A switch to clk_hold asked by hold_req within eight clk_hold cycles after a core reset release waits for the forcing
   handshake. It is a known limitation against the limit of six clk_hold cycles from hold_req, and the design is kept.
