@@ -38,6 +38,7 @@ signoff-6         9a22e9e  signoff run, PASS       +0.070  0.0     +0.057   0   
 release-2         9a22e9e  release run, PASS       +0.070  0.0     +0.057   0         0        0.809
 kit-views-1       9a22e9e  signoff timing, 0.1.4   -0.049  -0.070  +0.035   n/a       n/a      0.809
 flow-726ca56      726ca56  signoff timing, stopped -0.022  -0.052  +0.073   0         n/a      n/a
+signoff-7         7f0649b  signoff run, FAIL       +0.266  0.0     +0.073   0         n/a      n/a
 ================  =======  ======================  ======  ======  =======  ========  =======  ========
 
 Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst,
@@ -46,7 +47,8 @@ RECON_COLUMNS = 8), core-out-phase-1.rst (clk_core_out's duty cycle and output s
 against flat timing), eco-2.rst (the ECO's first round repeats in the flow and alone), signoff-5.rst,
 flow-04062bb.rst, signoff-6.rst (release 1.0; layout-signoff-6.png), release-2.rst, views-2.rst (the views of release 1.0 read back,
 Liberty against flat timing), kit-views-1.rst (release 1.0's layout read with the kit's Liberty 0.1.4),
-flow-726ca56.rst (closure before routing: the correlation from the tree to signoff, and the routed repair's pin swaps)
+flow-726ca56.rst (closure before routing: the correlation from the tree to signoff, and the routed repair's pin swaps),
+signoff-7.rst (release 1.1 candidate: antenna and clock report failures; layout-signoff-7.png)
 (screen runs: the density screens by a hook on commit 021e5ba; slack is setup after the clock tree). For detailed-route-1 and detailed-route-2 the DRC
 column gives the detailed router's own violation count after iteration 1; for detailed-route-3 the router's count at
 the end of the route stage, and for signoff-2 to signoff-4 the markers of the kit's deck (M2.d, M3.d, M4.d, M2.b, M2.a).

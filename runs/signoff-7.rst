@@ -74,9 +74,9 @@ Clock report (own check), 84 failed items of the slow and fast sessions:
 - SRAM clock advance 0.627 to 0.637 ns at slow and 0.287 to 0.293 ns at fast, under the 0.70 and 0.30 ns bands. The
   balancing step set 0.770 ns on placement estimates. Routed and extracted, the core register mean came 0.34 ns
   earlier than estimated (2.212 against 2.551 ns) and the SRAM pins 0.20 ns earlier (1.580 against 1.781 ns). The
-  estimates' clock wire resistance is scaled like signal wires (0.70), which was measured on signal nets only; the
-  tree's upper nets read about 1.6 times the resistance estimated that signoff extracts (clknet_1_0_0_clk_core
-  2.94 against 1.81 kohm).
+  estimates' clock wire resistance is scaled like signal wires (0.70), which was measured on signal nets only, and
+  the estimates give the tree's upper nets about 1.6 times the resistance that signoff extracts
+  (clknet_1_0_0_clk_core 2.94 against 1.81 kohm).
 
 The synchronizer check passed: 15 of 15 pairs on one clock net.
 
@@ -99,3 +99,5 @@ core registers, SDF             low phase down to 4.161 ns at slow (30 sampled r
 
 Not in this record: the DRC group and the record group had not finished when it was written, and the release run
 (``--release``) was not run.
+
+runs/layout-signoff-7.png is the routed layout of this build (scripts/layout_picture.tcl).
