@@ -10,17 +10,20 @@ ahead of make's own pass, on the same build, to have their figures early; the fi
 Verdict
 -------
 
-Every group that had finished when this record was written passed except ``antenna``::
+::
 
+    SIGNOFF FAIL crocus_dre (not signed off): 27 passed; failed: antenna; not applicable: lock, frozen, rebuilt,
+    levels, faults, record
     FAIL  antenna      0 of 1 items passed
             fail nets: 1 nets break an antenna rule: fab_in_data[64] on Metal4 at hold24064/A (ratio 202.71,
                  at most 200.00)
-    PASS  slack        75 of 75 items passed
-    PASS  lvs          10 of 10 items passed
-    PASS  mutants      2 of 2 items passed (the same survivors as signoff-6)
+    PASS  drc          3 of 3 items passed, 4871 s (862 KLayout rules, 0 markers)
 
-The own checks failed in the clock report (below); all others passed. The run is therefore not signed off, and
-release 1.0 stays the signed-off release.
+Every other group passed, among them slack (75 of 75), lvs, mutants (four survivors: 19, 90, 107 and 108) and goals (6
+of 6). The signoff run took about 85 minutes, most of it the kit's DRC deck. record wrote 23 figures to the clone's
+runs/signoff.csv, which was not committed: runs/signoff.csv keeps release 1.0's figures. The own checks failed in the
+clock report (below); all others passed. The run is therefore not signed off, and release 1.0 stays the signed-off
+release.
 
 Slack by mode and corner (ns)
 -----------------------------
@@ -36,7 +39,9 @@ hold    +0.658 / +0.205            +1.850 / +0.127            +2.510 / +0.073
 shift   +0.832 / +0.205            +1.966 / +0.127            +2.587 / +0.072
 ======  =========================  =========================  =========================
 
-TNS 0 everywhere. Worst setup: u_slice1.bank_q.memory/B_DOUT[1] to u_slice1.x_old_q[1] (SRAM read path). Worst hold
+The table gives the setup and hold checks of data paths. With the clock-gating and removal checks, hold is +0.165,
++0.081 and +0.037 ns at slow, typical and fast in modes full and hold, as the run's figures record it. TNS 0
+everywhere. Worst setup: u_slice1.bank_q.memory/B_DOUT[1] to u_slice1.x_old_q[1] (SRAM read path). Worst hold
 on a data path: u_switch.u_hold_turn.stage1 to u_switch.u_hold_turn.q at fast (+0.073 ns); the switch's clock gate
 holds by +0.037 ns at fast (gating check, u_switch.en_hold to u_switch.hold_nand), against +0.057 ns in release 1.0.
 
@@ -84,8 +89,14 @@ Figures
 -------
 
 ==============================  ===================================================================
-cells                           45,733 placed at the end of the routed repair
-synthesized                     five read-address copies of nine bits each (own check)
+die, core                       2304 x 1536 um; core 2283.84 x 1512.00 um
+cells                           45,725 placed; 0.822 mm2 of cells, 58.7% of the core with the macros;
+                                41,921 synthesized, 6,790 registers; five read-address copies of nine
+                                bits each (own check)
+wire                            3.15 m, 326,311 vias; router violations 0
+power                           142.6 mW (clock 30.3, macros 62.3), workload at typical
+static IR drop                  0.252% (3.03 mV), limit 3%
+DRC, LVS                        0 markers of 862 rules; LVS 10 of 10 (SRAM as a black box in both)
 insertion, slow                 clk_core 2.286 ns (mean 2.212), clk_cfg 2.278, clk_fab 1.969
 delay chains, slow              clk_cfg 3 cells 0.616 ns, clk_fab 3 cells 1.082 / 1.144 ns, clk_sram 1 cell
                                 0.294 / 0.310 ns (rise / fall)
@@ -97,7 +108,6 @@ clk_core_out, SDF               4.313 / 4.197 ns slow, 4.298 / 4.212 typical, 4.
 core registers, SDF             low phase down to 4.161 ns at slow (30 sampled registers)
 ==============================  ===================================================================
 
-Not in this record: the DRC group and the record group had not finished when it was written, and the release run
-(``--release``) was not run.
+Not run: the release run (``--release``), since the whole run failed.
 
 runs/layout-signoff-7.png is the routed layout of this build (scripts/layout_picture.tcl).

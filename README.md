@@ -31,8 +31,8 @@ timing before routing on estimates scaled to signoff's slow extraction, build th
 each synchronizer in the tree stage instead of patching clock nets after routing, keep the completion front's own
 read-address register, and state the switch after a core reset as a limitation. `make signoff` from a clean clone of
 7f0649b (runs record signoff-7) met setup and hold in every mode and corner (+0.266 ns setup at slow, the routed
-repair recovering 0.29 ns instead of 1.19 ns), but failed one antenna net in signoff and the clock report's core skew
-(0.961 ns) and SRAM advance (0.63 ns at slow) in the own checks. The antenna fix (51879bb) and the synchronizer
+repair recovering 0.29 ns instead of 1.19 ns) and passed DRC and LVS, but ended SIGNOFF FAIL on one antenna net
+(27 passed), and the own clock report failed on core skew (0.961 ns) and SRAM advance (0.63 ns at slow). The antenna fix (51879bb) and the synchronizer
 leaves' delay cells were checked on that layout and through the tree stage only; the SRAM advance still reads 0.14
 ns lower routed than on the tree's estimates. A release needs a whole clean run of the current commit.
 
@@ -86,7 +86,7 @@ in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP
 | `make model` | the Murphi models of the slot protocol, the read-modify-write pipeline and the clock switch (outside CI) |
 | `make flow` | the whole flow to GDS; a stage is redone when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlists, SPEF, SDC by mode and corner and the pin order in build/views, then each view read back (scripts/check_views.sh) |
-| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); at 8 threads from a clean checkout the flow and views took 76 minutes and the signoff run about two hours, most of it the kit's DRC deck (runs record signoff-7) |
+| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); at 8 threads from a clean checkout the flow and views took 76 minutes and the signoff run about 85 minutes, most of it the kit's DRC deck, and the own checks about 11 minutes (runs record signoff-7) |
 
 `build/` may be a link to a scratch folder; nothing in it is committed.
 
