@@ -4,7 +4,7 @@ Seventh signoff run: release 1.1 candidate, not signed off
 ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` from a clean clone of commit 7f0649b (release 1.0's design with the
 kit's Liberty 0.1.4, closure before routing, the scripted SRAM branch, synchronizer leaf buffers, the completion
 front's own read-address register, and the routed repair without pin swaps), build/ linked to an empty scratch
-folder, 8 threads. The flow from synthesis to GDS and the views took 76 minutes. The own checks were also run once
+folder, 8 threads. The flow from synthesis to GDS took 66 minutes and the views 4. The own checks were also run once
 ahead of make's own pass, on the same build, to have their figures early; the figures below are from that pass.
 
 Verdict
@@ -20,7 +20,7 @@ Verdict
     PASS  drc          3 of 3 items passed, 4871 s (862 KLayout rules, 0 markers)
 
 Every other group passed, among them slack (75 of 75), lvs, mutants (four survivors: 19, 90, 107 and 108) and goals (6
-of 6). The signoff run took about 85 minutes, most of it the kit's DRC deck. record wrote 23 figures to the clone's
+of 6). The signoff run took 81 minutes, most of it the kit's DRC deck. record wrote 23 figures to the clone's
 runs/signoff.csv, which was not committed: runs/signoff.csv keeps release 1.0's figures. The own checks failed in the
 clock report (below); all others passed. The run is therefore not signed off, and release 1.0 stays the signed-off
 release.

@@ -86,7 +86,7 @@ in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP
 | `make model` | the Murphi models of the slot protocol, the read-modify-write pipeline and the clock switch (outside CI) |
 | `make flow` | the whole flow to GDS; a stage is redone when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlists, SPEF, SDC by mode and corner and the pin order in build/views, then each view read back (scripts/check_views.sh) |
-| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); at 8 threads from a clean checkout the flow and views took 76 minutes and the signoff run about 85 minutes, most of it the kit's DRC deck, and the own checks about 11 minutes (runs record signoff-7) |
+| `make signoff` | the flow, the views, the whole signoff run and the project's own checks (scripts/own_checks.sh); at 8 threads from a clean checkout the flow took 66 minutes, the views 4, the signoff run 81 (most of it the kit's DRC deck) and the own checks about 11 (runs record signoff-7) |
 
 `build/` may be a link to a scratch folder; nothing in it is committed.
 
