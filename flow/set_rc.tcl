@@ -23,4 +23,14 @@ foreach {layer resistance capacitance} {
 set wire_c_scale 1.18
 set wire_r_scale 0.70
 set_wire_rc -signal -resistance [expr {2.07259E-03 * $wire_r_scale}] -capacitance [expr {1.73072E-04 * $wire_c_scale}]
-set_wire_rc -clock -resistance [expr {2.48603E-03 * $wire_r_scale}] -capacitance [expr {1.44812E-04 * $wire_c_scale}]
+
+# Clock wires run long on the upper metals, whose resistance is a quarter of
+# Metal2's, and the platform's clock figure is about Metal2's. On the routed
+# layout of run signoff-7 (slow corner, full mode), the estimates with the
+# signal scales above put the core register mean at 2.463 ns and the SRAM
+# clock pins 0.759 ns ahead of it, where the extracted wires gave 2.212 ns and
+# 0.632 ns; the tree balance, which works on estimates, then left the SRAM
+# advance 0.13 ns short. With 0.6 times that resistance the estimates gave
+# 2.229 ns and 0.646 ns (0.4 times: 2.111 ns and 0.594 ns).
+set clock_r_scale [expr {$wire_r_scale * 0.6}]
+set_wire_rc -clock -resistance [expr {2.48603E-03 * $clock_r_scale}] -capacitance [expr {1.44812E-04 * $wire_c_scale}]
