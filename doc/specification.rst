@@ -1413,7 +1413,11 @@ overflowed the corridors.
 Timing is closed before detailed routing. Every estimate of the flow (placement, the clock tree and global
 routing) takes the wire parasitics that sign-off extracts at the slow corner: the platform's per-layer and average
 figures are scaled by the ratios that release 1.0's layout gave between those estimates and sign-off's extraction,
-1.18 and 1.16 for capacitance on placement and global-route estimates and 0.70 and 0.87 for resistance. With the
+1.18 and 1.16 for capacitance on placement and global-route estimates and 0.70 and 0.87 for resistance. Clock
+wires take 0.6 times that resistance again (0.42 of the platform's clock figure), since the tree's long nets route on
+the upper metals: with the signal scale, the estimates on the routed layout of runs record signoff-7 put the core
+register mean 0.25 ns and the SRAM advance 0.13 ns above the extracted figures (2.463 against 2.212 ns and 0.759
+against 0.632 ns at slow), and with 0.6 within 17 and 14 ps. The tree balance works on these estimates. With the
 platform's figures the routed database of release 1.0 read -1.118 ns of setup at slow before the routed repair. After
 global routing, slew, capacitance, setup and hold are repaired on the global-route estimates with the margins of the
 tree stage, and the incremental routes that follow allow the overflow that detailed routing clears. Antennas are
