@@ -104,10 +104,13 @@ proc remove_stage {stage} {
   estimate_parasitics -placement
 }
 
-# Adds delay cells after a driver, one at a time, each the cell among a
-# delay gate, a smaller delay gate and a buffer that leaves the gap that
-# gap_script returns closest to zero, and stops when none of them narrows it.
-# The gap then ends within half a delay of the finest cell.
+# Adds delay cells after a driver, one at a time. Each round tries a delay
+# gate, a smaller delay gate and a buffer, and keeps the one that leaves the
+# gap that gap_script returns closest to zero among those that overshoot by
+# no more than half the buffer's delay; it stops when none of them narrows
+# the gap. The gap then ends within half a delay of the finest cell. (Taking
+# the closest of all three overshot: a gap of 0.42 ns took two large delay
+# gates and ended 0.17 ns past the target.)
 proc fill_gap {driver gap_script prefix} {
   set added 0
   while {$added < 12} {
@@ -115,13 +118,17 @@ proc fill_gap {driver gap_script prefix} {
     if {$gap <= 0.0} {
       break
     }
-    set best ""
-    set best_left $gap
+    set lefts [dict create]
     foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
       set stage [insert_stage $driver $master ${prefix}_$added]
-      set left [eval $gap_script]
+      dict set lefts $master [eval $gap_script]
       remove_stage $stage
-      if {abs($left) < abs($best_left)} {
+    }
+    set tolerance [expr {($gap - [dict get $lefts sg13g2_buf_1]) / 2.0}]
+    set best ""
+    set best_left $gap
+    dict for {master left} $lefts {
+      if {$left >= -$tolerance && abs($left) < abs($best_left)} {
         set best $master
         set best_left $left
       }
