@@ -1218,8 +1218,9 @@ registers, and the fabric tree was about 1.2 ns shorter than the core tree, whic
 against the clk_scan mean in shift mode. A balancing step after the tree moves the gate's clock input and the SRAM
 branch's input onto the core trunk beside the root buffer, puts a strong buffer after the gate and after the fabric
 multiplexer, and adds delay cells ahead of the clk_cfg tree, the fabric tree and the SRAM branch. Cells are added
-coarse first, and each one stays only if it brings its tree closer to the target, so each mean ends within half the
-delay of the finest cell (a sg13g2_buf_1) of its target: the core register mean for the clk_cfg registers, the core
+one at a time: of a delay gate, a smaller delay gate and a buffer, the one that brings its tree closest to the
+target without passing it by more than half the buffer's delay, and none once no cell brings it closer. Each mean
+so ends within half the delay of the finest cell (a sg13g2_buf_1) of its target: the core register mean for the clk_cfg registers, the core
 registers' clk_scan mean for the fabric registers, and 0.8 ns ahead of the core register mean for the SRAM clock
 pins. The tree stage stops if the SRAM advance lies outside 0.70 to 0.95 ns at slow. The chains stay because the
 three trees start at different points (the gate, the fabric multiplexer and the trunk) and the builder balances no
