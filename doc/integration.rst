@@ -94,28 +94,30 @@ models. The hand-off constraints define clk_core_out as a generated clock on its
 clk_scan in shift). The switch netlist simulation with delays from the routed layout reports the shortest phases at
 the switch output, at the core test multiplexer's output, at 27 core registers sampled across the slices, the
 completion front, the readout, the output buffer, the sequencer, the descriptor input, the event counters and the
-switch, at 3 registers of the register block on clk_cfg, and at clk_core_out. On the layout of release 1.0 (runs
-record signoff-6), shortest high / low phase in ns:
+switch, at 3 registers of the register block on clk_cfg, and at clk_core_out. On the layout of release 1.1 (runs
+record signoff-8), shortest high / low phase in ns:
 
 ===========================  =================  =================  =================
 Point                        Slow               Typical            Fast
 ===========================  =================  =================  =================
 full rate
-switch output (limit 4.25)   4.260 / 4.250      4.258 / 4.252      4.257 / 4.253
-core test mux output         4.307 / 4.203      4.290 / 4.220      4.278 / 4.232
-core registers               4.337 / 4.160      4.324 / 4.179      4.297 / 4.208
-register block (clk_cfg)     4.283 / 12.735     4.273 / 12.746     4.271 / 12.747
-clk_core_out                 4.313 / 4.197      4.297 / 4.213      4.285 / 4.225
+switch output (limit 4.25)   4.259 / 4.251      4.258 / 4.252      4.256 / 4.254
+core test mux output         4.305 / 4.205      4.291 / 4.219      4.277 / 4.233
+core registers               4.339 / 4.158      4.328 / 4.174      4.295 / 4.210
+register block (clk_cfg)     4.273 / 12.746     4.270 / 12.749     4.271 / 12.748
+clk_core_out                 4.309 / 4.201      4.300 / 4.210      4.283 / 4.227
 hold rate
-switch output                9.996 / 10.004     9.994 / 10.006     9.997 / 10.003
-core registers               10.073 / 9.914     10.060 / 9.933     10.037 / 9.958
-clk_core_out                 10.049 / 9.951     10.033 / 9.967     10.025 / 9.975
+switch output                9.996 / 10.004     9.996 / 10.004     9.998 / 10.002
+core registers               10.076 / 9.911     10.066 / 9.926     10.037 / 9.958
+clk_core_out                 10.046 / 9.954     10.038 / 9.962     10.025 / 9.975
 ===========================  =================  =================  =================
 
-The falling edge reaches the core registers 77 to 90 ps later than the rising edge at slow, 66 to 73 ps at typical
-and 40 to 45 ps at fast, about 47 ps of it in the core test multiplexer (runs record core-out-phase-1) and the rest
-in the tree. The 4.25 ns limit is checked at the switch output, which meets it. Behind the multiplexer the core
-registers see a low phase down to 4.160 ns at slow, and this is an open item of the design review (fault 23). The
+On release 1.0's layout (runs record signoff-6) the falling edge reached the core registers 77 to 90 ps later than
+the rising edge at slow, 66 to 73 ps at typical and 40 to 45 ps at fast, about 47 ps of it in the core test
+multiplexer (runs record core-out-phase-1) and the rest in the tree. The per-register spread was not computed for
+release 1.1; its table above gives a like difference between the shortest high and low phases (4.339 and 4.158 ns at
+slow, against 4.337 and 4.160 ns). The 4.25 ns limit is checked at the switch output, which meets it. Behind the multiplexer the core
+registers see a low phase down to 4.158 ns at slow, and this is an open item of the design review (fault 23). The
 register pins and clk_core_out are reported without a limit, so the neighbours' minimum pulse widths must be checked against them. During a switch clk_core_out pauses with the
 core clock, for up to about 85 ns.
 
@@ -262,7 +264,7 @@ the SRAM array supply is joined to VDD.
 The chip is assumed to run TopMetal2 straps east-west over the block at a pitch of 100 um, a VDD and a VSS strap on
 each of the lines y = 50 + 100k um. The crossings of those straps with the supply pins are the feed points,
 225 for each net, listed in signoff/crocus_dre.sources.toml, and the block's static drop is signed off from them at
-the power of the sustained workload (runs record signoff-6). The block keeps its own drop within 3% of the supply on
+the power of the sustained workload (runs records signoff-6 and signoff-8). The block keeps its own drop within 3% of the supply on
 each rail. The chip's drop down to the feed points adds to it, so the chip must budget its own share and supply the
 feed points within it.
 

@@ -39,6 +39,8 @@ release-2         9a22e9e  release run, PASS       +0.070  0.0     +0.057   0   
 kit-views-1       9a22e9e  signoff timing, 0.1.4   -0.049  -0.070  +0.035   n/a       n/a      0.809
 flow-726ca56      726ca56  signoff timing, stopped -0.022  -0.052  +0.073   0         n/a      n/a
 signoff-7         7f0649b  signoff run, FAIL       +0.266  0.0     +0.073   0         n/a      n/a
+signoff-8         9bf0ee5  signoff run, PASS       +0.228  0.0     +0.036   0         0        0.823
+release-3         9bf0ee5  release run, PASS       +0.228  0.0     +0.036   0         0        0.823
 ================  =======  ======================  ======  ======  =======  ========  =======  ========
 
 Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst,
@@ -48,7 +50,8 @@ against flat timing), eco-2.rst (the ECO's first round repeats in the flow and a
 flow-04062bb.rst, signoff-6.rst (release 1.0; layout-signoff-6.png), release-2.rst, views-2.rst (the views of release 1.0 read back,
 Liberty against flat timing), kit-views-1.rst (release 1.0's layout read with the kit's Liberty 0.1.4),
 flow-726ca56.rst (closure before routing: the correlation from the tree to signoff, and the routed repair's pin swaps),
-signoff-7.rst (release 1.1 candidate: antenna and clock report failures; layout-signoff-7.png)
+signoff-7.rst (release 1.1 candidate: antenna and clock report failures; layout-signoff-7.png), signoff-8.rst (release 1.1;
+layout-signoff-8.png), release-3.rst
 (screen runs: the density screens by a hook on commit 021e5ba; slack is setup after the clock tree). For detailed-route-1 and detailed-route-2 the DRC
 column gives the detailed router's own violation count after iteration 1; for detailed-route-3 the router's count at
 the end of the route stage, and for signoff-2 to signoff-4 the markers of the kit's deck (M2.d, M3.d, M4.d, M2.b, M2.a).
