@@ -116,7 +116,7 @@ signoff/pending is empty. Open, each with its run:
 
 - Closure before routing is not complete (runs record signoff-8). Routed and extracted, before the routed repair, one
   endpoint (u_sequencer.queue_read[2]) read -0.098 ns at slow against +0.205 ns on the global route's estimates; one
-  resize mended it. The routed repair still added 53 hold buffers at fast and buffered 12 SRAM outputs whose routed
+  resize mended it. The routed repair still added 55 hold buffers at fast (53 in its first round) and buffered 12 SRAM outputs whose routed
   load (48.4 to 61.8 fF) passed 0.75 of their 64 fF limit, which the repair before routing did not see.
 - Hold at fast is +0.036 ns in signoff-8 on the switch's own gate (gating check, u_switch.en_hold to
   u_switch.hold_nand), +0.057 ns in release 1.0.
