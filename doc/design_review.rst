@@ -257,3 +257,14 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        35 ps at slow, so no stage in place of the multiplexer brings the register pins to 4.25 ns.
      - switch netlist simulation with SDF, which reports the shortest phases at the switch output, the multiplexer,
        30 sampled registers and clk_core_out at three corners.
+   * - 24
+     - The hand-off Liberty models give each output one clock-to-output time, the latest. With the kit's Liberty
+       0.1.4, whose input pins carry real capacitance ranges, flat timing gives earliest output times 40 to 85 ps
+       earlier at slow and 25 to 49 ps at fast than the model (runs record views-3; within 2.5 ps with 0.1.3 in
+       runs record views-2). A chip closing hold on paths from the block's outputs with the model would read that
+       much hold margin that is not there.
+     - medium (hold at the chip level)
+     - Open. Not fixed in release 1.1: the models would need the earliest times as their own arcs or tables, or
+       the integration notes a hold margin on the block's outputs.
+     - scripts/check_views_arcs.tcl with scripts/views_arcs_table.py, Liberty against flat timing at three
+       corners.

@@ -49,7 +49,10 @@ older copy (0.1.3).
      - timing model (write_timing_model) for the full, hold and shift modes at each corner, from the corner's
        Liberty and SPEF and the mode's constraints without the port budgets. The clocks inside the block give way to
        the port clock that the mode selects, so the arcs refer to clk_full (full), clk_hold (hold) or clk_scan
-       (shift), and to clk_fab. The clock ports carry no driving cell.
+       (shift), and to clk_fab. The clock ports carry no driving cell. Each output arc holds the latest
+       clock-to-output time only: flat timing with the kit's pin capacitance ranges gives the earliest output times
+       up to 85 ps earlier at slow and 49 ps at fast (runs record views-3), so hold on paths from the block's
+       outputs is closed with the netlist and SPEF, or with that much margin, not with the model alone.
    * - SDC
      - sdc/crocus_dre_MODE_CORNER.sdc
      - the constraints of each mode, read on the final database with the corner's Liberty and SPEF and written

@@ -51,7 +51,8 @@ flow-04062bb.rst, signoff-6.rst (release 1.0; layout-signoff-6.png), release-2.r
 Liberty against flat timing), kit-views-1.rst (release 1.0's layout read with the kit's Liberty 0.1.4),
 flow-726ca56.rst (closure before routing: the correlation from the tree to signoff, and the routed repair's pin swaps),
 signoff-7.rst (release 1.1 candidate: antenna and clock report failures; layout-signoff-7.png), signoff-8.rst (release 1.1;
-layout-signoff-8.png), release-3.rst
+layout-signoff-8.png), release-3.rst, views-3.rst (the views of release 1.1 read back: earliest output
+times of the Liberty models against flat timing)
 (screen runs: the density screens by a hook on commit 021e5ba; slack is setup after the clock tree). For detailed-route-1 and detailed-route-2 the DRC
 column gives the detailed router's own violation count after iteration 1; for detailed-route-3 the router's count at
 the end of the route stage, and for signoff-2 to signoff-4 the markers of the kit's deck (M2.d, M3.d, M4.d, M2.b, M2.a).

@@ -80,7 +80,7 @@ row names another run. Slack is extracted, per mode and corner; figures from pla
 | LVS | clean | pass, 10 of 10 (the kit's SRAM as a black box) | signoff-8, 9bf0ee5 |
 | equivalence, RTL match, crossings, structure, grid, macros, antenna, routing | pass | pass | signoff-8, 9bf0ee5 |
 | bench, gate-level bench, coverage, mutants | pass | pass: 18 and 24 runs, lines 100%, branches 99.5%, mutants 96.7% and 85% | signoff-8, 9bf0ee5 |
-| hand-off views read back | pass | 79 passed, 0 failed (scripts/check_views.sh); the Liberty views were compared with flat timing only for release 1.0 (runs record views-2) | make views in signoff-8, 9bf0ee5 |
+| hand-off views read back | pass | 79 passed, 0 failed (scripts/check_views.sh); Liberty against flat timing within 4.0 ps on inputs and latest outputs, but earliest outputs up to 85 ps later in the model than flat (open item) | make views in signoff-8, runs record views-3, 9bf0ee5 |
 | own checks (four-state, core resets, scan shift, switch, clocks, floorplan, read-address copies, stage slack) | pass | pass | scripts/own_checks.sh, signoff-8, 9bf0ee5 |
 | protocol, pipeline and clock switch models | no violation | pass (484,688, 1,834,393 and 16,225,159 states) | make model, dbf4733 |
 
@@ -139,5 +139,7 @@ signoff/pending is empty. Open, each with its run:
   release, and the count has not been changed.
 - Neither signoff run checks density; the kit's DRC deck takes about 90 minutes, most of a whole run. The release run
   leaves the kit's extra DRC rules out (over 10,000 cells); signoff-6 and signoff-8 ran them.
-- The hand-off timing models were compared with flat timing for release 1.0 (runs/views-2.rst), not for release
-  1.1, and not timed at the top level of a chip.
+- The hand-off Liberty models give each output only its latest clock-to-output time. With the kit's Liberty 0.1.4,
+  whose input pins carry capacitance ranges, flat timing gives the earliest output times 40 to 85 ps earlier at
+  slow and 25 to 49 ps at fast (runs record views-3; design review row 24), so a chip must not close hold on paths
+  from the block's outputs with the models alone. The models were not timed at the top level of a chip.
