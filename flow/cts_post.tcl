@@ -4,6 +4,20 @@ source $::env(FLOW_DIR)/cts_balance.tcl
 
 set_dont_touch [get_cells {u_cfg_gate.gate u_core_out.buffer}]
 
+# The clock switch's enable registers, which drive its gating NANDs, are kept
+# again too (flow/dont_touch.tcl kept them from the floorplan on).
+foreach pin {u_switch.full_nand/B u_switch.hold_nand/B} {
+  set drivers [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    utl::error FLW 70 "$pin has [llength $drivers] drivers."
+  }
+  set register [get_cells -of_objects $drivers]
+  if {![[[ord::get_db_block] findInst [get_full_name $register]] getMaster] isSequential]} {
+    utl::error FLW 71 "$pin is not driven by a register."
+  }
+  set_dont_touch $register
+}
+
 # synchronizer stages on one leaf
 set block [ord::get_db_block]
 set split {}

@@ -120,8 +120,7 @@ module crocus_dre #(
     .sync_rst_n (core_rst_n)
   );
 
-  // The status bit gets its own synchronizer, because core_rst_n is asserted
-  // without a clock and must not reach a register data input.
+  // STATUS.CORE_RESET follows rst_core_n through a synchronizer of its own.
   wire core_running;
 
   dre_sync u_core_status (

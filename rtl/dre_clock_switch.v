@@ -12,10 +12,12 @@ module dre_clock_switch (
   // full_token equals hold_token, the hold side while they differ. Each side
   // sees the other's token, the other's enable and hold_req through
   // synchronizers in its own clock, and changes its own registers on its own
-  // falling edge. A side that has the turn and whose synchronized hold_req
-  // asks for the other source drops its enable and passes the turn in the
-  // same edge, and the passed turn is never taken back. A side turns its
-  // enable on only while it has the turn and sees the other enable off.
+  // falling edge. A side that has the turn and sees the other enable off turns
+  // its own enable on, whatever its synchronized hold_req says. A side whose
+  // enable is on and whose synchronized hold_req asks for the other source
+  // drops its enable and passes the turn in the same edge, and the passed turn
+  // is never taken back. So every switch that starts ends with at least one
+  // rising edge of the new source, however hold_req moves meanwhile.
 
   // hold side
   wire hold_reset_n;
@@ -111,13 +113,13 @@ module dre_clock_switch (
   always @(negedge clk_hold) begin
     if (hold_force_req || hold_force_tail[0] || hold_force_tail[1] || hold_ack_seen) begin
       hold_token <= 1'b0;
-    end else if (!hold_forced && hold_turn && !hold_req_seen) begin
+    end else if (!hold_forced && hold_turn && !hold_req_seen && en_hold) begin
       hold_token <= hold_turn_seen;
     end
   end
 
   always @(negedge clk_hold) begin
-    en_hold <= !hold_forced && hold_turn && hold_req_seen && !hold_full_seen;
+    en_hold <= !hold_forced && hold_turn && !hold_full_seen && (hold_req_seen || !en_hold);
   end
 
   // full side
@@ -160,7 +162,7 @@ module dre_clock_switch (
   always @(negedge clk_full) begin
     if (full_forced) begin
       full_token <= full_turn_seen;
-    end else if (full_turn && full_req_seen) begin
+    end else if (full_turn && full_req_seen && en_full) begin
       full_token <= !full_turn_seen;
     end
   end
@@ -169,7 +171,7 @@ module dre_clock_switch (
   // without the turn: the hold side is forced off until the full side's
   // forcing has ended.
   always @(negedge clk_full) begin
-    en_full <= !full_hold_seen && (full_forced || (full_turn && !full_req_seen));
+    en_full <= !full_hold_seen && (full_forced || (full_turn && (!full_req_seen || !en_full)));
   end
 
   // output gating

@@ -4,18 +4,15 @@ module dre_reset_sync (
   output wire sync_rst_n
 );
 
-  // asserted at once, released on the second clock edge
+  // asserted and released at clock edges: the output follows rst_n at the
+  // second clock edge, so the registers that it clears change only after an
+  // edge of their own clock
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   assign sync_rst_n = stage2;
