@@ -71,20 +71,20 @@ reason = "request from the hold-up supervisor, two stages in clk_full and two in
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n", "u_core_status.stage1", "u_switch.u_hold_reset.stage1"]
-reason = "asserted asynchronously, released through a synchronizer in each clock that it resets"
+to = ["u_core_reset.stage1", "u_core_status.stage1", "u_switch.u_hold_reset.stage1"]
+reason = "asserted and released through a two-stage synchronizer in each clock that it reaches"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_cfg_reset.stage1"]
-reason = "asserted asynchronously, released through a synchronizer in the core clock"
+reason = "asserted and released through a two-stage synchronizer in the core clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
-to = ["u_fab_reset.stage1", "u_fab_reset.sync_rst_n"]
-reason = "asserted asynchronously, released through a synchronizer in clk_fab"
+to = ["u_fab_reset.stage1"]
+reason = "asserted and released through a two-stage synchronizer in clk_fab"
 
 # clock switch
 [[crossing]]
