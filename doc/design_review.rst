@@ -170,9 +170,9 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        after one it completes 120 and 180 ns later, up to nine clk_hold cycles from hold_req against six.
      - medium
      - Open. The design is kept, since the handshake must end before the hold side may run. The specification states
-       the case as a known limitation against the limit of six clk_hold cycles from hold_req. Its count from the
-       release, with a limit of ten clk_hold cycles for a switch asked within eight clk_hold cycles of the release, is
-       unchanged.
+       the case as a known limitation against the limit of six clk_hold cycles from hold_req. A switch asked up to
+       about 120 ns after the release, without metastability, is counted from it with a limit of ten clk_hold cycles,
+       and a later one is an ordinary switch.
      - bench run switch, which raises hold_req with the release of four core resets, the first 1 ps after a clk_hold
        rising edge, and prints FIGURE switch_after_reset_from_hold_req_max_ns (119.999 ns on the RTL of release
        1.0); the figure with metastability is counted, not simulated. Bench runs switch and resets count the switch

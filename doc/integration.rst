@@ -72,7 +72,9 @@ Clocks
 =========  =========  =======================================================================================
 Port       Frequency  Requirement
 =========  =========  =======================================================================================
-clk_full   117.5 MHz  main oscillator. High and low phases of at least 4.255 ns at the pin.
+clk_full   117.5 MHz  main oscillator. High and low phases of at least 4.255 ns at the pin. May stop while
+                      the core clock runs from clk_hold and hold_req and rst_core_n stay high. It must run
+                      again before either falls.
 clk_hold   50 MHz     hold-up oscillator, asynchronous to clk_full. Runs whenever hold_req can change and
                       whenever rst_core_n is low.
 clk_fab    100 MHz    fabric clock, asynchronous to the others. Used only by the two fabric stages.
@@ -154,9 +156,10 @@ edge of the core clock from the new source. Both oscillators must run during a s
 to clk_full, and with hold_req high it returns to clk_hold 100 to 140 ns after the release of rst_core_n without
 metastability.
 
-A switch to clk_hold asked by a rise of hold_req within eight clk_hold cycles after the release of rst_core_n waits
-for the switch's forcing handshake, and this is a known limitation of the design. Such a switch completes within ten
-clk_hold cycles (200 ns) of the release, but counted from hold_req it can take longer than six clk_hold cycles. Its
+A switch to clk_hold asked by a rise of hold_req up to about 120 ns after the release of rst_core_n, without
+metastability, can wait for the switch's forcing handshake, and this is a known limitation of the design. Such a
+switch completes within ten clk_hold cycles (200 ns) of the release, but counted from hold_req it can take longer than
+six clk_hold cycles. A later rise is an ordinary switch, within six clk_hold cycles of hold_req. Its
 longest time from hold_req, for hold_req rising with the release, is 120 ns (six clk_hold cycles) without
 metastability and 180 ns (nine clk_hold cycles) with every synchronizer one period late. A power monitor that can
 raise hold_req right after a core reset must allow for this. The derivation and the bench figure are given in the

@@ -417,8 +417,8 @@ With six survivors, completions offered whenever cpl_tready is high and recon_tr
 sector per 224 clk_core cycles in steady state. This figure is the mean number of cycles between the recon_tlast
 transfers of consecutive sectors. In general a sector with s survivors takes 32·(s + 1) cycles.
 
-These figures hold for RECON_COLUMNS = 16. With RECON_COLUMNS = 8, word 0 is valid in cycle 8, the words leave at
-most one every two cycles, and a sector with s survivors takes 32·(s + 2) cycles.
+These figures hold for RECON_COLUMNS = 16. With RECON_COLUMNS = 8, word 0 is valid in cycle 8 and, with recon_tready
+high, word k in cycle 8 + 2k, and a sector with s survivors takes 32·(s + 2) cycles.
 
 
 Registers
@@ -606,6 +606,8 @@ clk_core_out and use cfg_phase to find the clk_cfg edges. It changes its outputs
 * The block holds one read address at a time. The read is performed at the first clk_cfg edge at which no earlier read
   data is waiting and no complete write is held, and rvalid rises after that edge. arready stays low from the read
   address transfer until the read is performed.
+* A half taken at a clk_cfg edge counts as held from the next edge, and a response that transfers at an edge still
+  counts as waiting at that edge.
 * axil_wstrb is honoured per byte. A field is written under the strobe of the byte that holds it: CTRL.ENABLE,
   IRQ_ENABLE, the IRQ_STATUS bits, MEMBER.C and COEF.A under axil_wstrb[0], and MEMBER.P and COEF.B under
   axil_wstrb[1]. A field whose strobe is 0 keeps its value, and a write to IRQ_STATUS with axil_wstrb[0] at 0 clears
@@ -751,7 +753,7 @@ second cycle. The block also allocates no slot, and so sends no command, in any 
 it sampled cpl_flush_done high. A later core reset therefore never finds cpl_flush_done still high from this flush
 once a command has been sent, even from a switch that lowers it late; such a switch only delays the first command.
 
-If cpl_flush_done is already high when the core leaves reset, the flush ends in the second cycle after the release.
+If cpl_flush_done is already high when the core leaves reset, cmd_flush falls at the next clk_core rising edge.
 A new rst_core_n during a flush restarts it.
 
 
@@ -862,9 +864,9 @@ Concurrent requests
 Fabric bus
 ==========
 
-The fabric bus is a two-stage pipeline on clk_fab with no handshake. The fab_out_data value after clk_fab rising
-edge n + 2 is the fab_in_data value sampled at edge n. No bit of the bus is used by the engine, and the bus does not
-interact with any other port. While rst_fab_n is low the stages hold 0.
+The fabric bus is a two-stage pipeline on clk_fab with no handshake. The fab_in_data value sampled at clk_fab rising
+edge n is on fab_out_data from edge n + 1 to edge n + 2, so the next stage takes it at edge n + 2. No bit of the bus
+is used by the engine, and the bus does not interact with any other port. While rst_fab_n is low the stages hold 0.
 
 
 Test ports

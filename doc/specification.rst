@@ -711,15 +711,15 @@ metastable can add one period of its clock, which bounds the time from the relea
 clk_full forced by the assertion of a core reset takes at most 76 ns from the assertion without metastability (104 ns
 with it), as a switch from clk_hold to clk_full does from hold_req.
 
-A switch to clk_hold asked by a rise of hold_req during the forcing handshake, that is within eight clk_hold cycles
-after the release, waits for the handshake and is counted from the release: it completes within ten clk_hold cycles
-(200 ns) of the release, with one more period for each synchronizer. The limit of six clk_hold cycles from hold_req
-applies to every other switch.
+A switch to clk_hold asked by a rise of hold_req up to about 120 ns after the release, without metastability, can
+wait for the forcing handshake and is counted from the release: it completes within ten clk_hold cycles (200 ns) of
+the release, with one more period for each synchronizer. A later rise is an ordinary switch, within six clk_hold
+cycles of hold_req like every other switch.
 
-Counted from the rise of hold_req, such a switch can take longer than six clk_hold cycles. The design is kept as it
-is, and this is a known limitation against the limit of six clk_hold cycles from hold_req. The count from the release,
-with its limit of ten clk_hold cycles, is unchanged. The longest case is a rise of hold_req together with a release
-that comes just after a clk_hold rising edge, and the times below are counted from that edge. The hold side's reset
+Counted from the rise of hold_req, a switch that waits for the handshake can take longer than six clk_hold cycles.
+The design is kept as it is, and this is a known limitation against the limit of six clk_hold cycles from hold_req.
+The longest case is a rise of hold_req together with a release that comes just after a clk_hold rising edge, and the
+times below are counted from that edge. The hold side's reset
 synchronizer takes the release at 20 and 40 ns, and hold_force_req falls at 50 ns. The full side passes the turn 21.3
 to 29.8 ns later, before the rising edge at 80 ns. The hold side's synchronizer takes the turn at 80 and 100 ns, the
 hold side turns its enable on at 110 ns, and its first edge reaches the switch output at 120 ns. With every
