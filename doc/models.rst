@@ -384,18 +384,34 @@ Checks
        is one clk_hold cycle. Once hold_req and rst_core_n have been stable for 11 rounds, en_hold is 1 and en_full
        is 0 if hold_req is 1 and rst_core_n is 1, and en_full is 1 and en_hold is 0 otherwise. This holds in every
        later state, so the enable stays on
+   * - switch completes
+     - a rising edge at the switch output is a rising edge of clk_hold with en_hold 1 or of clk_full with en_full 1.
+       From each such edge, rounds are counted to the next one, while hold_req can change at any rule. If neither
+       side is forced during the gap (hold_forced and full_forced of the RTL), at most 3 rounds pass without an edge
+   * - forced switch completes
+     - the same count, with at most 5 rounds when a side is forced during the gap
    * - clocks keep running
      - in every reachable state a clk_hold or clk_full edge is allowed, so the clock-order rules never stop time.
-       rumur's own deadlock check cannot fail, since hold_req and rst_core_n can always change; a switch that stops
-       fails the service check
+       rumur's own deadlock check cannot fail, since hold_req and rst_core_n can always change. A switch that stops
+       fails the switch checks
 
 The bound of 11 rounds is the smallest at which the service check passes (10 fails, 11, 12 and 13 pass). In the
 longest case the inputs are already stable while a short core reset is still in the hold side's reset synchronizer:
-the hold side raises hold_force_req again about four rounds after the last input change, the forcing hand-over runs a
+the hold side raises hold_force_req again a few rounds after the last input change, the forcing hand-over runs a
 second time, the hold side stays forced for the two cycles of hold_force_tail after the request falls, and only then
 takes the turn that the full side passed, turning en_hold on in the eleventh round. At 20 ns per round this is 220 ns
 from the last change of rst_core_n, within the ten clk_hold cycles plus one period for each synchronizer that the
 specification gives for a switch to clk_hold during the forcing hand-over (section Switch after a core reset).
+
+The bound of 3 rounds follows from the structure of the switch. The old side drops its enable and passes the turn
+at the falling edge after its last edge at the output. The new side's synchronizers hold the turn from its second or
+third rising edge after that, since the first stage can miss the change at the first edge. The new side turns its
+enable on at the next falling edge, whatever its synchronized hold_req says, and its first edge follows half a period
+later. From clk_full to clk_hold this is the fourth clk_hold rising edge after the last clk_full edge at the output,
+which leaves 3 rounds without an edge, and from clk_hold to clk_full it leaves 2. A core reset that the hold side sees
+just before it would turn its enable on adds the forced switch back to clk_full, in which hold_force_req reaches the
+full side through two stages as the turn does, so the bound with a forced side is 5 rounds. Both bounds are the
+smallest that pass (2 and 4 fail).
 
 The clk_core synchronizers and hold_ack are left out, and so is the gating of the enables onto clk_out. The model
 checks the enable registers, not the pulse widths at clk_out.
@@ -415,19 +431,21 @@ Result
      - time
      - result
    * - clock_switch
-     - 16,225,159
-     - 68,344,306
-     - 108 s
+     - 19,041,353
+     - 82,087,699
+     - 92 s
      - passes
 
-All three checks pass on the RTL with hold_force_tail, from every reachable state, on two threads.
+All five checks pass on the RTL with hold_force_tail, from every reachable state, on two threads. On four threads
+(``MODEL_THREADS=4``) the run takes 48 s.
 
 Faulty variants
 ---------------
 
-Each variant is the model with one constant changed (TAIL or RATIO) or one expression changed, run with the same
-script. The service check was seen to fail on a variant in which the hold side never turns its enable on
-(``drive(en_hold, false, full_hold_seen)``): invariant "request served" failed after 12,750,778 states in 87 s.
+Each variant is the model with one constant changed (TAIL or RATIO) or with expressions changed, run with the same
+script on four threads. A variant in which the hold side never turns its enable on
+(``drive(en_hold, false, full_hold_seen)``) fails "forced switch completes" after 7,357,488 states in 17 s, and with
+the two switch checks left out it fails "request served" after 10,542,348 states in 22 s.
 
 .. list-table::
    :header-rows: 1
@@ -437,15 +455,22 @@ script. The service check was seen to fail on a variant in which the hold side n
      - result
      - shortest trace
    * - hold_force_tail always 0 (TAIL 0)
-     - exclusion fails, 1,135,029 states, 5 s
+     - exclusion fails, 1,543,043 states, 3 s
      - the short-reset overlap, below
    * - no clock orders, the clocks interleave freely (RATIO 0), with hold_force_tail
-     - exclusion fails, 3,665,749 states, 41 s (one thread)
-     - the same short reset, but clk_hold runs eleven edges while clk_full has two: the full side has not seen the
+     - exclusion fails, 5,217,911 states, 11 s
+     - the same short reset, but clk_hold runs two cycles between two clk_full edges: the full side has not seen the
        second request when the hold side's two tail cycles end. The tail therefore depends on the ratio of the clocks
    * - a clk_hold edge needs six clk_full edges over two half periods
-     - clocks keep running fails, 227 states, 0 s
+     - clocks keep running fails, 229 states, 0 s
      - after the first half period with two clk_full edges, neither clock may take an edge
+   * - a side that receives the turn while its synchronized hold_req asks for the other source passes it back
+       without turning its enable on (the enable and token expressions of the RTL before commit 7dc4582)
+     - forced switch completes fails, 14,085,878 states, 32 s. With rst_core_n kept high after the first release
+       and that check left out, switch completes fails, 154,218 states, 0 s
+     - a hold_req pulse that only the full side sees: the full side passes the turn, and the hold side passes it
+       straight back, so 4 rounds pass without an edge. While hold_req keeps changing the turn keeps moving. With
+       the bound raised to 12 rounds the check fails after 13 rounds without an edge
 
 The trace without hold_force_tail, from the variant that also requires seven or eight clk_full edges in three half
 periods, fits a clk_full rising edge 3.62 ns after the clk_hold falling edge of the start; the times are from that

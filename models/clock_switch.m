@@ -17,9 +17,14 @@ const
   RATIO: 1;
   -- 1: the hold side stays forced for two cycles after hold_force_req falls
   TAIL: 1;
+  -- most rounds between two rising edges at the switch output, while neither
+  -- side is forced and with a core reset in between
+  GAP: 3;
+  RESET_GAP: 5;
 
 type
   round_t: 0..ROUNDS;
+  gap_t: 0..RESET_GAP + 1;
   -- clk_full edges in one clk_hold half period, 0 where not known
   edges_t: 0..3;
 
@@ -68,6 +73,13 @@ var
   hold_rose: boolean;
   full_rose: boolean;
 
+  -- rounds since the last rising edge at the switch output, and whether a side
+  -- has been forced since
+  gap: gap_t;
+  gap_hold_rose: boolean;
+  gap_full_rose: boolean;
+  gap_forced: boolean;
+
 procedure sample(var s: sync_t; d: boolean; pick: boolean);
 begin
   s.second := s.first;
@@ -104,6 +116,30 @@ begin
       undefine hold_rose;
       undefine full_rose;
     end;
+  end;
+end;
+
+function switch_forced(): boolean;
+begin
+  return !hold_reset.second | hold_force_req | hold_force_tail0 | hold_force_tail1 | hold_ack.second
+       | full_force.second | full_force_ack;
+end;
+
+procedure output_edge();
+begin
+  gap := 0;
+  gap_hold_rose := false;
+  gap_full_rose := false;
+  gap_forced := switch_forced();
+end;
+
+procedure count_gap();
+begin
+  gap_forced := gap_forced | switch_forced();
+  if gap_hold_rose & gap_full_rose & gap <= RESET_GAP then
+    gap := gap + 1;
+    gap_hold_rose := false;
+    gap_full_rose := false;
   end;
 end;
 
@@ -190,6 +226,7 @@ begin
   en_full := true;
 
   restart_rounds();
+  output_edge();
 end;
 
 -- inputs
@@ -240,6 +277,13 @@ ruleset p_reset: boolean; p_req: boolean; p_turn: boolean; p_full: boolean; p_ac
       hold_rose := true;
       count_round();
     end;
+
+    if en_hold then
+      output_edge();
+    else
+      gap_hold_rose := true;
+      count_gap();
+    end;
   end;
 end;
 
@@ -266,11 +310,11 @@ begin
   token_next := hold_token;
   if hold_force_req | tail | hold_ack.second then
     token_next := false;
-  elsif !forced & turn & !hold_req_sync.second then
+  elsif !forced & turn & !hold_req_sync.second & en_hold then
     token_next := hold_turn.second;
   end;
 
-  enable_next := !forced & turn & hold_req_sync.second & !hold_full_seen.second;
+  enable_next := !forced & turn & !hold_full_seen.second & (hold_req_sync.second | !en_hold);
 
   hold_force_tail1 := hold_force_tail0;
   hold_force_tail0 := (TAIL = 1) & hold_force_req;
@@ -279,6 +323,7 @@ begin
   drive(en_hold, enable_next, full_hold_seen);
   hold_clk := false;
   hold_edge();
+  gap_forced := gap_forced | switch_forced();
 end;
 
 -- full side
@@ -307,6 +352,13 @@ ruleset p_req: boolean; p_force: boolean; p_turn: boolean; p_hold: boolean do
       full_rose := true;
       count_round();
     end;
+
+    if en_full then
+      output_edge();
+    else
+      gap_full_rose := true;
+      count_gap();
+    end;
   end;
 end;
 
@@ -326,17 +378,18 @@ begin
   token_next := full_token;
   if forced then
     token_next := full_turn.second;
-  elsif turn & full_req_sync.second then
+  elsif turn & full_req_sync.second & en_full then
     token_next := !full_turn.second;
   end;
 
-  enable_next := !full_hold_seen.second & (forced | (turn & !full_req_sync.second));
+  enable_next := !full_hold_seen.second & (forced | (turn & (!full_req_sync.second | !en_full)));
 
   drive(full_force_ack, full_force.second, hold_ack);
   drive(full_token, token_next, hold_turn);
   drive(en_full, enable_next, hold_full_seen);
   full_clk := false;
   full_edge();
+  gap_forced := gap_forced | switch_forced();
 end;
 
 invariant "clocks keep running"
@@ -350,3 +403,16 @@ invariant "request served"
   rounds = ROUNDS
   -> (requested_hold() -> en_hold & !en_full)
    & (!requested_hold() -> en_full & !en_hold);
+
+-- the old side drops its enable and passes the turn half a period after its
+-- last edge at the output. The new side's synchronizers hold the turn from its
+-- second or third rising edge after that, and its enable and first edge follow
+-- half a period apart. This leaves three rounds without an edge from clk_full
+-- to clk_hold and two the other way, however hold_req moves.
+invariant "switch completes"
+  !gap_forced -> gap <= GAP;
+
+-- a core reset that stops the hold side just before it turns its enable on
+-- adds the forced switch back to clk_full, two rounds more
+invariant "forced switch completes"
+  gap <= RESET_GAP;
