@@ -12,7 +12,8 @@ foreach pin {u_switch.full_nand/B u_switch.hold_nand/B} {
     utl::error FLW 70 "$pin has [llength $drivers] drivers."
   }
   set register [get_cells -of_objects $drivers]
-  if {![[[ord::get_db_block] findInst [get_full_name $register]] getMaster] isSequential]} {
+  set master [[[ord::get_db_block] findInst [get_full_name $register]] getMaster]
+  if {![$master isSequential]} {
     utl::error FLW 71 "$pin is not driven by a register."
   }
   set_dont_touch $register
