@@ -10,3 +10,6 @@ if {$removed != 2} {
   utl::error FLW 41 "Expected two density screens after global placement, found $removed."
 }
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# core reset branch for the port registers
+source $::env(FLOW_DIR)/place_reset.tcl
