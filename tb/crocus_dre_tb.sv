@@ -5,6 +5,8 @@ module crocus_dre_tb;
   localparam int RING = 512;
   localparam int READS = 1024;
   localparam int KA_DESCRIPTORS = 16;
+  localparam real CFG_RESET_MIN_NS = 260.0;
+  localparam real CORE_GAP_MAX_NS = 85.0;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -505,7 +507,10 @@ module crocus_dre_tb;
   longint wr_done_cycle = 0;
   longint rd_done_cycle = 0;
 
-  // core reset release, counted in clk_core rising edges, and the flush that follows it
+  // core reset assertion and release, counted in clk_core rising edges, and the flush that follows it
+  int assert_edges = 0;
+  bit assert_exact = 1'b0;
+  bit core_reset_taken = 1'b0;
   int release_edges = 0;
   bit release_exact = 1'b0;
   bit flush_done_edge = 1'b0;
@@ -545,12 +550,23 @@ module crocus_dre_tb;
   int switches_to_hold = 0;
   int switches_to_full = 0;
   realtime core_period_max = 0;
+  realtime t_source_rise = 0;
+
+  // clock switch with hold_req turned back
+  bit bounce_on = 1'b0;
+  string bounce_case = "";
+  realtime bounce_gap_max = 0;
+  realtime bounce_gap_open = 0;
 
   // fabric checker
   logic [143:0] fab_history [2];
   int fab_clean = 0;
   bit fab_checks_on = 1'b0;
   int fab_checked = 0;
+  int fab_assert_edges = 0;
+  bit fab_assert_exact = 1'b0;
+  realtime t_fab_rise = -100;
+  realtime t_fab_reset_assert = 0;
 
   // known-answer vectors
   logic [31:0] ka_config [32];
@@ -601,12 +617,31 @@ module crocus_dre_tb;
     t_full_rise = $realtime;
   end
 
-  // a release closer than 50 ps to a clock edge may take one more edge, so it is not checked to the cycle
+  // The core takes rst_core_n through two clk_core stages in both directions, so the handshakes at the first two
+  // edges after it falls are still transfers and the ports show reset values from the second edge on. An
+  // assertion or release closer than 50 ps to a clock edge may take one more edge, so it is not checked to the
+  // cycle.
   always @(posedge clk_core_out) begin
     flush_done_edge = cpl_flush_done;
-    if (!rst_core_n) begin
-      release_edges = 0;
+    core_reset_at_edge = core_reset_taken;
+    if (rst_core_n) begin
+      assert_edges = 0;
+      core_reset_taken = 1'b0;
     end else begin
+      if (assert_edges == 0) begin
+        assert_exact = ($realtime - t_core_reset_assert > 0.05) && (t_core_reset_assert - t_previous_core_rise > 0.05);
+      end
+      if (assert_edges < 1000000) begin
+        assert_edges++;
+      end
+      if (!core_reset_taken && assert_edges >= (assert_exact ? 2 : 3)) begin
+        core_reset_taken = 1'b1;
+        core_reset_pending = 1'b1;
+      end
+    end
+    if (core_reset_taken) begin
+      release_edges = 0;
+    end else if (rst_core_n) begin
       if (release_edges == 0) begin
         release_exact = ($realtime - t_core_reset_release > 0.05) && (t_core_reset_release - t_previous_core_rise > 0.05);
       end
@@ -652,6 +687,9 @@ module crocus_dre_tb;
       if (clock_checks_on && ($realtime - t_core_rise) > core_period_max) begin
         core_period_max = $realtime - t_core_rise;
       end
+      if (clock_checks_on && ($realtime - t_core_rise) > CORE_GAP_MAX_NS) begin
+        fail($sformatf("%sno clk_core_out rising edge for %0.3f ns, over %0.1f ns", bounce_on ? {bounce_case, ": "} : "", $realtime - t_core_rise, CORE_GAP_MAX_NS));
+      end
       t_core_rise = $realtime;
     end else begin
       if (clock_checks_on && ($realtime - t_core_rise) < 4.2495) begin
@@ -664,6 +702,34 @@ module crocus_dre_tb;
     end
   end
 
+  // outputs on clk_core and clk_cfg change only in the time step of a clk_core_out rising edge, resets included
+  task automatic core_port_changed(input string name);
+    if (checks_on && $realtime - t_core_rise > 0.0005) begin
+      fail($sformatf("%s changed %0.3f ns after the last clk_core_out rising edge", name, $realtime - t_core_rise));
+    end
+  endtask
+
+  always @(desc_ready) core_port_changed("desc_ready");
+  always @(recon_tvalid) core_port_changed("recon_tvalid");
+  always @(recon_tdata) core_port_changed("recon_tdata");
+  always @(recon_tlast) core_port_changed("recon_tlast");
+  always @(recon_tuser) core_port_changed("recon_tuser");
+  always @(cmd_valid) core_port_changed("cmd_valid");
+  always @(cmd_data) core_port_changed("cmd_data");
+  always @(cmd_flush) core_port_changed("cmd_flush");
+  always @(cpl_tready) core_port_changed("cpl_tready");
+  always @(hold_ack) core_port_changed("hold_ack");
+  always @(cfg_phase) core_port_changed("cfg_phase");
+  always @(axil_awready) core_port_changed("axil_awready");
+  always @(axil_wready) core_port_changed("axil_wready");
+  always @(axil_bvalid) core_port_changed("axil_bvalid");
+  always @(axil_bresp) core_port_changed("axil_bresp");
+  always @(axil_arready) core_port_changed("axil_arready");
+  always @(axil_rvalid) core_port_changed("axil_rvalid");
+  always @(axil_rdata) core_port_changed("axil_rdata");
+  always @(axil_rresp) core_port_changed("axil_rresp");
+  always @(cfg_irq) core_port_changed("cfg_irq");
+
   // source of each rising edge, decided once both inputs have settled in this time step
   always @(posedge clk_core_out) begin
     realtime rise;
@@ -675,10 +741,11 @@ module crocus_dre_tb;
     realtime limit;
     realtime gap;
     realtime gap_floor;
+    realtime interval;
+    bit stopped;
     bit by_reset;
     bit clear;
     rise = $realtime;
-    core_reset_at_edge = !rst_core_n;
     #0.002;
     from_full = rise - t_full_rise;
     from_hold = rise - t_hold_rise;
@@ -695,13 +762,35 @@ module crocus_dre_tb;
         fail($sformatf("clk_core_out rose %0.3f ns after clk_full and %0.3f ns after clk_hold", from_full, from_hold));
       end
     end
+    // With hold_req turned back, every gap in the clock must end on the other source. An edge on which both
+    // clocks rose can belong to either, so a gap before it is judged at the next edge: another gap there means
+    // a switch and a switch back, and a full period means that the clock went on from the old source.
+    if (bounce_on && edge_source != SOURCE_NONE) begin
+      interval = rise - t_source_rise;
+      if (interval > bounce_gap_max) begin
+        bounce_gap_max = interval;
+      end
+      stopped = interval > 1.5 * ((source == SOURCE_HOLD) ? period_hold : period_full);
+      if (t_ambiguous == rise) begin
+        bounce_gap_open = stopped ? interval : 0;
+      end else begin
+        if (edge_source == source && stopped && !(t_ambiguous == t_source_rise && bounce_gap_open > 0)) begin
+          fail($sformatf("%s: clk_core_out stopped for %0.3f ns and went on from %s without a switch", bounce_case, interval, (source == SOURCE_HOLD) ? "clk_hold" : "clk_full"));
+        end
+        if (edge_source == source && !stopped && bounce_gap_open > 0) begin
+          fail($sformatf("%s: clk_core_out stopped for %0.3f ns and went on from %s without a switch", bounce_case, bounce_gap_open, (source == SOURCE_HOLD) ? "clk_hold" : "clk_full"));
+        end
+        bounce_gap_open = 0;
+      end
+    end
+    t_source_rise = rise;
     if (edge_source != SOURCE_NONE && edge_source != source) begin
       if (clock_checks_on && source != SOURCE_NONE) begin
         request = (edge_source == SOURCE_HOLD) ? t_hold_req_rise : t_hold_req_fall;
         by_reset = 1'b0;
-        // a switch to clk_hold asked within eight clk_hold cycles after a core reset waits for the forcing
-        // handshake, and is counted from the release
-        if (edge_source == SOURCE_HOLD && t_core_reset_release > request - 8.0 * period_hold) begin
+        // a switch to clk_hold asked up to 120 ns after a core reset's release can wait for the forcing handshake,
+        // and is counted from the release
+        if (edge_source == SOURCE_HOLD && t_core_reset_release > request - 6.0 * period_hold) begin
           // a rise after the release is also timed from hold_req, since six clk_hold cycles from it are not always met
           if (request >= t_core_reset_release) begin
             hold_req_after_reset++;
@@ -1474,16 +1563,23 @@ module crocus_dre_tb;
       return;
     end
 
+    // an assertion within 50 ps of an edge may be taken one edge earlier or later, so these samples can show
+    // either state
+    if (!rst_core_n && !assert_exact && assert_edges >= 1 && assert_edges <= 2) begin
+      previous_cmd_flush = s_cmd_flush;
+      return;
+    end
+
     // the cycles after the release of rst_core_n
-    if (!rst_core_n) begin
+    if (core_reset_taken) begin
       exp_cmd_flush = 1'b1;
     end else if (!release_exact) begin
       exp_cmd_flush = s_cmd_flush && exp_cmd_flush;
     end else if (release_edges >= 3 && flush_done_edge) begin
       exp_cmd_flush = 1'b0;
     end
-    if (!rst_core_n && !s_cmd_flush) begin
-      fail("cmd_flush low during rst_core_n");
+    if (core_reset_taken && !s_cmd_flush) begin
+      fail($sformatf("cmd_flush low during rst_core_n, %0d clk_core edges after it fell", assert_edges));
     end
     if (rst_core_n && release_exact && release_edges >= 1 && release_edges <= 2 && (s_desc_ready || s_cpl_tready || !s_cmd_flush || s_cmd_valid || s_recon_tvalid)) begin
       fail($sformatf("clk_core cycle %0d after the release of rst_core_n, before the core is out of reset for a cycle: desc_ready %b cpl_tready %b cmd_flush %b cmd_valid %b recon_tvalid %b", release_edges, s_desc_ready, s_cpl_tready, s_cmd_flush, s_cmd_valid, s_recon_tvalid));
@@ -1491,7 +1587,7 @@ module crocus_dre_tb;
     if (rst_core_n && release_exact && release_edges == 3 && (!s_desc_ready || !s_cpl_tready)) begin
       fail($sformatf("clk_core cycle 3 after the release of rst_core_n, the second after the core left reset: desc_ready %b cpl_tready %b", s_desc_ready, s_cpl_tready));
     end
-    if (rst_core_n && s_cmd_flush != exp_cmd_flush) begin
+    if (!core_reset_taken && s_cmd_flush != exp_cmd_flush) begin
       fail($sformatf("cmd_flush is %b in clk_core cycle %0d after the release of rst_core_n, expected %b from cpl_flush_done", s_cmd_flush, release_edges, exp_cmd_flush));
       exp_cmd_flush = s_cmd_flush;
     end
@@ -1509,7 +1605,7 @@ module crocus_dre_tb;
       end
     end
     no_alloc_run = (alloc_forbidden || s_cmd_flush) ? no_alloc_run + 1 : 0;
-    if (rst_core_n && (release_edges >= 3 || !release_exact)) begin
+    if (!core_reset_taken && (release_edges >= 3 || !release_exact)) begin
       if (desc_held < 4 && !s_desc_ready && (release_exact || release_edges > 6)) begin
         fail($sformatf("desc_ready low with %0d descriptors held", desc_held));
       end
@@ -1523,8 +1619,8 @@ module crocus_dre_tb;
     end
 
     // port rules
-    if (!rst_core_n && (s_desc_ready || s_cmd_valid || s_recon_tvalid || s_cpl_tready)) begin
-      fail($sformatf("a core port accepts or offers a transfer during rst_core_n (desc_ready %b cmd_valid %b recon_tvalid %b cpl_tready %b)", s_desc_ready, s_cmd_valid, s_recon_tvalid, s_cpl_tready));
+    if (core_reset_taken && (s_desc_ready || s_cmd_valid || s_recon_tvalid || s_cpl_tready)) begin
+      fail($sformatf("a core port accepts or offers a transfer during rst_core_n, %0d clk_core edges after it fell (desc_ready %b cmd_valid %b recon_tvalid %b cpl_tready %b)", assert_edges, s_desc_ready, s_cmd_valid, s_recon_tvalid, s_cpl_tready));
     end
     cfg_low_cycles = rst_cfg_n ? 0 : cfg_low_cycles + 1;
     if (cfg_low_cycles > 8 && (s_awready || s_wready || s_arready || s_bvalid || s_rvalid)) begin
@@ -1533,10 +1629,10 @@ module crocus_dre_tb;
     if (s_cmd_valid && s_cmd_flush) begin
       fail("cmd_valid while cmd_flush is high");
     end
-    if (cmd_stalled && rst_core_n && (!s_cmd_valid || s_cmd_data != old_cmd)) begin
+    if (cmd_stalled && !core_reset_taken && (!s_cmd_valid || s_cmd_data != old_cmd)) begin
       fail($sformatf("cmd_data changed from %h to %h (valid %b) before cmd_ready", old_cmd, s_cmd_data, s_cmd_valid));
     end
-    if (recon_stalled && rst_core_n && (!s_recon_tvalid || s_recon_tdata != old_recon || s_recon_tuser != old_user)) begin
+    if (recon_stalled && !core_reset_taken && (!s_recon_tvalid || s_recon_tdata != old_recon || s_recon_tuser != old_user)) begin
       fail("recon_tdata or recon_tuser changed, or recon_tvalid fell, before recon_tready");
     end
     if (previous_phase && s_cfg_phase) begin
@@ -1584,9 +1680,9 @@ module crocus_dre_tb;
     logic [143:0] expected;
     expected = fab_history[1];
     if (fab_checks_on) begin
-      if (!rst_fab_n) begin
+      if (!rst_fab_n && fab_assert_edges >= (fab_assert_exact ? 2 : 3)) begin
         if (fab_out_data != '0) begin
-          fail($sformatf("fab_out_data is %h during rst_fab_n", fab_out_data));
+          fail($sformatf("fab_out_data is %h during rst_fab_n, %0d clk_fab edges after it fell", fab_out_data, fab_assert_edges));
         end
       end else if (fab_clean < 5) begin
         if (fab_out_data != '0 && fab_out_data != expected) begin
@@ -1604,8 +1700,31 @@ module crocus_dre_tb;
     fab_in_data = fab_history[0];
   end
 
+  // the stages take rst_fab_n at the second clk_fab edge after it falls, and carry data up to that edge
   always @(posedge clk_fab) begin
-    fab_clean = rst_fab_n ? fab_clean + 1 : 0;
+    if (rst_fab_n) begin
+      fab_assert_edges = 0;
+    end else begin
+      if (fab_assert_edges == 0) begin
+        fab_assert_exact = ($realtime - t_fab_reset_assert > 0.05) && (t_fab_reset_assert - t_fab_rise > 0.05);
+      end
+      if (fab_assert_edges < 1000000) begin
+        fab_assert_edges++;
+      end
+    end
+    fab_clean = (!rst_fab_n && (fab_assert_edges >= 2 || !fab_assert_exact)) ? 0 : fab_clean + 1;
+    t_fab_rise = $realtime;
+  end
+
+  always @(negedge rst_fab_n) begin
+    t_fab_reset_assert = $realtime;
+  end
+
+  // fab_out_data changes only in the time step of a clk_fab rising edge, rst_fab_n included
+  always @(fab_out_data) begin
+    if (fab_checks_on && $realtime - t_fab_rise > 0.0005) begin
+      fail($sformatf("fab_out_data changed %0.3f ns after the last clk_fab rising edge", $realtime - t_fab_rise));
+    end
   end
 
   // firmware access
@@ -1833,12 +1952,11 @@ module crocus_dre_tb;
     #($urandom_range(1, 999) / 1000.0 * 4.0);
   endtask
 
+  // set at the edge that takes the core reset, and served after that edge's handshakes
   bit core_reset_pending = 1'b0;
 
-  // the handshakes of the edge before the reset are taken first, at the next falling edge
   task automatic assert_core_reset();
     rst_core_n = 1'b0;
-    core_reset_pending = 1'b1;
   endtask
 
   task automatic assert_cfg_reset();
@@ -2617,7 +2735,7 @@ module crocus_dre_tb;
       allocated_first = 1'b1;
       return;
     end
-    #(200.0 - ($realtime - reset_start));
+    #(CFG_RESET_MIN_NS - ($realtime - reset_start));
     rst_cfg_n = 1'b1;
     axi_read(ADDR_CTRL, data, resp, aborted);
     if (data != 32'h0 || resp != OKAY) begin
@@ -2685,7 +2803,7 @@ module crocus_dre_tb;
         // a sector that arrives during the reset is queued and waits for ENABLE
         send_random(4, 1'b0, 1'b0);
       end
-      #(200.0 - ($realtime - reset_start));
+      #(CFG_RESET_MIN_NS - ($realtime - reset_start));
       rst_cfg_n = 1'b1;
       cycles(n * 3);
       if (n % 2 == 1) begin
@@ -2723,7 +2841,7 @@ module crocus_dre_tb;
         end while (!(d_alloc[id] && 192 - d_beats_left[id] >= shift + 32 * r) && cycle - start < 2000);
         #($urandom_range(200, 8200) / 1000.0);
         assert_cfg_reset();
-        #200;
+        #(CFG_RESET_MIN_NS);
         rst_cfg_n = 1'b1;
       end
       wait_idle(1000, $sformatf("rst_cfg_n during ingest, shift %0d", shift));
@@ -2733,6 +2851,88 @@ module crocus_dre_tb;
     end
     random_coefficients();
     start_engine();
+  endtask
+
+  // rst_core_n in mid-traffic with a read whose data is captured at the first clk_cfg edge after the fall, which
+  // comes before the second clk_core edge, so the read returns the state from before the reset
+  task automatic core_reset_early_read(input bit counter, input bit late);
+    logic [11:0] addr;
+    logic [31:0] expected;
+    string name;
+    longint start;
+    int reads_done;
+    int cfg_edges;
+    int performed;
+    bit phase_before;
+    realtime reset_start;
+    addr = counter ? ADDR_SECTOR_COUNT : ADDR_STATUS;
+    name = counter ? "SECTOR_COUNT" : "STATUS";
+    for (int i = 0; i < 12; i++) begin
+      send_random(6, 1'b0, 1'b0);
+    end
+
+    // a command held on cmd_valid behind four slots, and a sector after the first one early in its words
+    start = cycle;
+    do begin
+      mid_cycle();
+    end while (!(s_cmd_valid && allocated >= 4) && cycle - start < 2000);
+    cmd_block = 1'b1;
+    cmd_ready = 1'b0;
+    do begin
+      mid_cycle();
+    end while (!(exp_sectors > 0 && s_recon_tvalid && out_word >= 1 && out_word <= 8) && cycle - start < 8000);
+
+    // read address taken at one clk_cfg edge, so the read is performed at the next
+    while (rd_state != 0 || wr_state != 0 || wr_request) begin
+      mid_cycle();
+    end
+    reads_done = rd_count;
+    rd_addr = addr;
+    rd_request = 1'b1;
+    while (rd_state != 2) begin
+      mid_cycle();
+    end
+    if (late) begin
+      mid_cycle();
+    end
+    #($urandom_range(0, 3000) / 1000.0);
+    if (!(s_recon_tvalid && out_word <= 20 && s_cmd_valid && !cmd_ready && exp_sectors > 0 && allocated > 0)) begin
+      fail($sformatf("read before the core reset: no traffic to reset (recon_tvalid %b word %0d cmd_valid %b, %0d sectors, %0d slots)", s_recon_tvalid, out_word, s_cmd_valid, exp_sectors, allocated));
+    end
+    expected = counter ? 32'(exp_sectors) : {23'h0, 5'(allocated), 1'b0, s_hold_ack, s_cmd_flush, 1'b1};
+    reset_start = $realtime;
+    assert_core_reset();
+
+    // the clk_cfg edge after which rvalid rises performed the read
+    phase_before = s_cfg_phase;
+    cfg_edges = 0;
+    performed = 0;
+    while (rd_count == reads_done) begin
+      mid_cycle();
+      if (phase_before) begin
+        cfg_edges++;
+      end
+      if (s_rvalid && performed == 0) begin
+        performed = cfg_edges;
+      end
+      phase_before = s_cfg_phase;
+      if ($realtime - reset_start > 150.0) begin
+        fail("read before the core reset: no read data 150 ns after rst_core_n fell");
+        break;
+      end
+    end
+    if (performed != 1) begin
+      fail($sformatf("read before the core reset: read data captured at clk_cfg edge %0d after rst_core_n fell, not the first", performed));
+    end else if (rd_data !== expected || rd_resp != OKAY) begin
+      fail($sformatf("%s read at the first clk_cfg edge after rst_core_n fell: %h response %0d, expected %h from before the reset", name, rd_data, rd_resp, expected));
+    end
+
+    #(200.0 - ($realtime - reset_start));
+    cmd_block = 1'b0;
+    rst_core_n = 1'b1;
+    wait_flush_end("read before the core reset");
+    wait_idle(12 * 800, "read before the core reset");
+    check_counters("read before the core reset");
   endtask
 
   task automatic run_resets();
@@ -2785,7 +2985,7 @@ module crocus_dre_tb;
       for (int i = 0; i < 3; i++) begin
         send_random($urandom_range(2, 8), 1'b0, 1'b0);
       end
-      #(200.0 - ($realtime - reset_start));
+      #(CFG_RESET_MIN_NS - ($realtime - reset_start));
       rst_cfg_n = 1'b1;
       // first access after the reset
       axi_read(ADDR_CTRL, data, resp, aborted);
@@ -2864,6 +3064,12 @@ module crocus_dre_tb;
       check_counters($sformatf("after rst_core_n %0d", n));
     end
     flush_delay = 0;
+
+    // rst_core_n alone, in mid-traffic, with STATUS and SECTOR_COUNT read as it falls
+    core_reset_early_read(1'b0, 1'b0);
+    core_reset_early_read(1'b0, 1'b1);
+    core_reset_early_read(1'b1, 1'b0);
+    core_reset_early_read(1'b1, 1'b1);
   endtask
 
   bit firmware_stop = 1'b0;
@@ -3058,11 +3264,10 @@ module crocus_dre_tb;
       rst_core_n = 1'b0;
       rst_cfg_n = 1'b0;
       rst_fab_n = 1'b0;
-      core_reset_pending = 1'b1;
       cfg_reset_event();
       case (n)
         0: begin
-          #200;
+          #(CFG_RESET_MIN_NS);
           rst_fab_n = 1'b1;
           rst_cfg_n = 1'b1;
           rst_core_n = 1'b1;
@@ -3071,19 +3276,20 @@ module crocus_dre_tb;
           #30;
           rst_fab_n = 1'b1;
           #170;
-          rst_cfg_n = 1'b1;
           rst_core_n = 1'b1;
+          #(CFG_RESET_MIN_NS - 200.0);
+          rst_cfg_n = 1'b1;
         end
         2: begin
           #200;
           rst_core_n = 1'b1;
-          #($urandom_range(0, 50));
+          #(CFG_RESET_MIN_NS - 200.0 + $urandom_range(0, 50));
           rst_cfg_n = 1'b1;
           #($urandom_range(0, 50));
           rst_fab_n = 1'b1;
         end
         default: begin
-          #($urandom_range(200, 260));
+          #(CFG_RESET_MIN_NS + $urandom_range(0, 60));
           rst_cfg_n = 1'b1;
           #($urandom_range(0, 20));
           rst_fab_n = 1'b1;
@@ -3137,6 +3343,103 @@ module crocus_dre_tb;
       feeder_sent++;
     end
   end
+
+  // wait for a time from which clk_full rises after full_phase and clk_hold after hold_phase, modulo their periods
+  task automatic align_clocks(input real full_phase, input real hold_phase);
+    realtime start;
+    real offset;
+    forever begin
+      @(posedge clk_hold);
+      start = $realtime + period_hold - hold_phase;
+      offset = t_full_rise - start - full_phase;
+      offset = offset - period_full * $floor(offset / period_full + 0.5);
+      if (offset > -0.02 && offset < 0.02) begin
+        break;
+      end
+    end
+    #(start - $realtime);
+  endtask
+
+  // hold_req steady for 500 ns: the clock runs from the source that it asks for, and hold_ack follows it
+  task automatic expect_settled();
+    #500;
+    if ($realtime - t_core_rise > CORE_GAP_MAX_NS) begin
+      fail($sformatf("%s: no clk_core_out rising edge for %0.3f ns", bounce_case, $realtime - t_core_rise));
+    end
+    if (source != (hold_req ? SOURCE_HOLD : SOURCE_FULL)) begin
+      fail($sformatf("%s: clk_core_out runs from %s with hold_req %b for 500 ns", bounce_case, (source == SOURCE_HOLD) ? "clk_hold" : "clk_full", hold_req));
+    end
+    if (s_hold_ack != hold_req) begin
+      fail($sformatf("%s: hold_ack %b with hold_req %b for 500 ns", bounce_case, s_hold_ack, hold_req));
+    end
+  endtask
+
+  // hold_req high for width, low for gap, then high until it settles, and back to clk_full
+  task automatic turned_back_pulse(input real width, input real gap);
+    hold_req = 1'b1;
+    #(width);
+    hold_req = 1'b0;
+    #(gap);
+    hold_req = 1'b1;
+    expect_settled();
+    hold_req = 1'b0;
+    expect_settled();
+  endtask
+
+  // hold_req toggled every 30 ns, rising at 0 and falling for the last time at 870 ns
+  task automatic hold_req_train();
+    for (int n = 0; n < 15; n++) begin
+      hold_req = 1'b1;
+      #30;
+      hold_req = 1'b0;
+      #30;
+    end
+  endtask
+
+  task automatic switch_turned_back();
+    bounce_on = 1'b1;
+
+    // a pulse of 8.4 ns and a new rise 37.3 ns after it. The outcome depends on the clock phases, so clk_full
+    // rises 6.035 ns and clk_hold 10 ns after the first change of hold_req.
+    bounce_case = "hold_req turned back once";
+    align_clocks(6.035, 10.0);
+    turned_back_pulse(8.4, 37.3);
+
+    // pulses of 1 to 24 ns, each followed by a new rise 4 to 90 ns later
+    for (int width = 1; width <= 24; width++) begin
+      for (int step = 0; step <= 10; step++) begin
+        bounce_case = $sformatf("hold_req pulse of %0d ns and a new rise %0.1f ns after it", width, 4.0 + 8.6 * step);
+        #($urandom_range(0, 20000) / 1000.0);
+        turned_back_pulse(width, 4.0 + 8.6 * step);
+      end
+    end
+
+    // a train of 30 ns toggles, clk_full rising 7 ns and clk_hold 4.3 ns after its start
+    bounce_case = "hold_req toggled every 30 ns";
+    align_clocks(7.0, 4.3);
+    hold_req_train();
+    expect_settled();
+
+    // the same train with rst_cfg_n at its minimum length in it
+    bounce_case = "hold_req toggled every 30 ns with rst_cfg_n";
+    reg_write(ADDR_IRQ_ENABLE, 32'h7);
+    write_coef(1, 8'h5A, 8'h5A);
+    align_clocks(7.0, 4.3);
+    fork
+      hold_req_train();
+      begin
+        #375;
+        assert_cfg_reset();
+        #(CFG_RESET_MIN_NS);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    expect_settled();
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_cfg_n in a hold_req train");
+    reg_expect(ADDR_COEF + 12'd4, 32'h1, "COEF[1] after rst_cfg_n in a hold_req train");
+    bounce_on = 1'b0;
+    $display("FIGURE switch_bounce_gap_max_ns %0.3f", bounce_gap_max);
+  endtask
 
   task automatic run_switch();
     logic [7:0] a;
@@ -3235,6 +3538,7 @@ module crocus_dre_tb;
       fail($sformatf("switch: only %0d sectors under load", sectors_received));
     end
     check_counters("switch");
+    switch_turned_back();
   endtask
 
   task automatic run_fabric();
@@ -3324,7 +3628,7 @@ module crocus_dre_tb;
       fail("the bench's own GF(2^8) arithmetic is wrong");
     end
     case (test_name)
-      "switch": limit = 200000;
+      "switch": limit = 500000;
       "resets_together": limit = 200000;
       "resets": limit = 400000;
       default: limit = 150000;
