@@ -28,6 +28,15 @@ for corner in slow typ fast; do
     openroad -exit -no_splash -threads 4 scripts/write_sdf.tcl
 done
 
+# paths from the reset synchronizers through the cleared registers
+for corner in slow typ fast; do
+  spef=$views/spef/crocus_dre_$(echo $corner | sed 's/^typ$/typical/').spef
+  for mode in full hold; do
+    run reset_paths_${corner}_$mode env CORNER=$corner MODE=$mode ODB=$results/6_final.odb SPEF=$spef \
+      openroad -exit -no_splash -threads 4 scripts/reset_paths.tcl
+  done
+done
+
 run copies sh scripts/check_copies.sh $results/1_2_yosys.v
 
 # slack on the flow's own estimates after the tree and after global routing,
