@@ -150,8 +150,12 @@ clk_hold to clk_full       47 to 75.5 ns        36 ns (45 ns)
                            (104 ns)
 =========================  ===================  ======================
 
-Both directions complete within six clk_hold cycles (120 ns) of the edge of hold_req. A change of hold_req during a
-switch does not lengthen it, and the next switch is counted from the new edge. hold_ack changes at the third rising
+Both directions complete within six clk_hold cycles (120 ns) of the edge of hold_req. A switch that has started
+always completes, whatever hold_req does, with at least one rising edge of the new source. If hold_req returns
+before a switch to clk_hold has completed, the core clock gives one clk_hold cycle and the switch back to clk_full
+completes at most 116.8 ns after the return (153.8 ns with metastability). For any waveform of hold_req,
+clk_core_out has no gap longer than 64 ns (85 ns), and two consecutive intervals between its rising edges together
+last at most 100 ns (130 ns). hold_ack changes at the third rising
 edge of the core clock from the new source. Both oscillators must run during a switch. A core reset forces the switch
 to clk_full, and with hold_req high it returns to clk_hold 100 to 140 ns after the release of rst_core_n without
 metastability.
@@ -173,18 +177,21 @@ Resets
 Reset       Minimum    Use
 ==========  =========  ===================================================================================
 rst_core_n  200 ns     core, slots, counters and interrupt causes. Forces the clock switch to clk_full.
-rst_cfg_n   200 ns     register block. Clears CTRL.ENABLE.
+rst_cfg_n   260 ns     register block. Clears CTRL.ENABLE.
 rst_fab_n   30 ns      the fabric stages
 ==========  =========  ===================================================================================
 
-All three are active low, asserted asynchronously and released through synchronizers inside the block, so the chip
-needs no synchronizer of its own. The minimum lengths hold with clk_full and clk_hold running, and their derivation is
+All three are active low and asynchronous. Inside the block each is asserted and released through a two-stage
+synchronizer in the clock that it resets, so the chip needs no synchronizer of its own, and the block's outputs
+change under a reset only at rising edges of their own clock: clk_core_out for the core and the register bus,
+clk_fab for fab_out_data. A reset takes effect at the second rising edge of that clock after it falls, or the third
+if the first stage goes metastable, and a neighbour can rely on every transfer up to that edge. The minimum lengths hold with clk_full and clk_hold running, and their derivation is
 given in the Crocus-DRE specification, section Minimum lengths.
 
 Power-up order:
 
 #. Start clk_full, clk_hold and clk_fab, and hold rst_core_n, rst_cfg_n and rst_fab_n low.
-#. Keep them low for at least 200 ns after both oscillators are stable. rst_fab_n needs 30 ns of clk_fab. Until the
+#. Keep them low for at least 260 ns after both oscillators are stable. rst_fab_n needs 30 ns of clk_fab. Until the
    core reset has moved the clock switch to clk_full, clk_core_out can carry short pulses, so the neighbours that run
    from it must be held in reset for this time too.
 #. Release the resets in any order.

@@ -652,10 +652,13 @@ reaches that level within 500 ns of the last change of hold_req. Transfers on ev
 the gap, because the neighbours run from clk_core_out, so a switch loses or repeats no transfer. clk_cfg keeps its
 relation to clk_core through a switch, so cfg_phase goes on alternating across the gap.
 
-A switch that has started always completes, whatever hold_req does meanwhile, and the switch then follows the
-level that hold_req has. A pulse of hold_req can therefore cause no switch, a gap in the core clock without a switch
-(when only the side that had the clock saw the pulse), or a switch and a switch back, but never an incomplete switch
-or a short clock phase.
+A switch that has started always completes, whatever hold_req does meanwhile, with at least one rising edge of the
+new source, and the switch then follows the level that hold_req has. A pulse of hold_req can therefore cause no
+switch, or a switch and a switch back with at least one cycle of the new source between them, but never an
+incomplete switch or a short clock phase. If hold_req returns before a switch to clk_hold has completed, the switch
+back to clk_full completes within 116.8 ns of the return without metastability, and hold_ack can then be 1 for one
+clk_core cycle. For any waveform of hold_req the core clock has no gap longer than about 85 ns, and any two
+consecutive intervals between its rising edges last at most 130 ns together.
 
 A core reset moves the core clock to clk_full (see Resets). After rst_core_n rises, the switch stays on clk_full until
 the forcing handshake inside the switch has ended, and only then follows hold_req. With hold_req high through a core
@@ -671,16 +674,17 @@ from clk_core_out must be held in reset for that time too.
 Resets
 ======
 
-Each reset is asserted asynchronously and is released through a synchronizer. A reset shorter than its minimum low
-time is not allowed. While the logic behind a port is in reset, the port is held as listed below and takes no
-transfer.
+Each reset is asynchronous and is taken through a two-stage synchronizer in the clock that it resets, at both edges.
+Every port and register that a reset clears changes only at a rising edge of its own clock. A reset shorter than its
+minimum low time is not allowed. While the logic behind a port is in reset, the port is held as listed below and
+takes no transfer.
 
 =============  =========  =============================================================================
 Reset          Minimum    Clears
 =============  =========  =============================================================================
 rst_core_n     200 ns     sequencer, slots, descriptor queue, output buffer, counters, IRQ_STATUS,
                           core copy of the member table, clock switch (forced to clk_full)
-rst_cfg_n      200 ns     CTRL, IRQ_ENABLE, MEMBER[], COEF[], the AXI4-Lite slave, cfg_irq
+rst_cfg_n      260 ns     CTRL, IRQ_ENABLE, MEMBER[], COEF[], the AXI4-Lite slave, cfg_irq
 rst_fab_n      30 ns      the two fabric stages
 =============  =========  =============================================================================
 
@@ -690,12 +694,16 @@ section Resets.
 rst_core_n alone
 ----------------
 
-While rst_core_n is low, desc_ready, cmd_valid, cpl_tready and recon_tvalid are 0 and cmd_flush is 1, from the moment
-rst_core_n falls. The clock switch moves to clk_full, so clk_core_out, clk_cfg and the register bus keep running, and
-hold_ack falls at the third clk_core rising edge from clk_full if the core clock was on clk_hold. STATUS reads
-CORE_RESET = 1 from the second or third clk_core rising edge after rst_core_n falls until the second or third after it
-rises, and the counters and IRQ_STATUS read 0. A sector that was leaving on recon_* is cut off without recon_tlast, and
-the receiver discards it. Commands and beats that were not transferred are dropped.
+The core is reset at the second clk_core rising edge after rst_core_n falls, or the third if the synchronizer's first
+stage goes metastable. Up to that edge the core works as usual, and every transfer at that edge or before it is
+performed. Right after it, desc_ready, cmd_valid, cpl_tready and recon_tvalid are 0 and cmd_flush is 1, and they
+stay so while the core is in reset. At the same edge STATUS.BUSY, FLUSH and SLOTS, IRQ_STATUS and the counters take
+their reset values, so a read whose data is taken at an earlier clk_cfg edge returns the values from before the
+reset. STATUS reads CORE_RESET = 1 from the second or third clk_core rising edge after rst_core_n falls until the
+second or third after it rises. The clock switch moves to clk_full, so clk_core_out, clk_cfg and the register bus
+keep running, and hold_ack falls at the third clk_core rising edge from clk_full if the core clock was on clk_hold. A
+sector that was leaving on recon_* is cut off without recon_tlast, and the receiver discards it. Commands and beats
+that were not transferred are dropped.
 
 The core leaves reset at the second or third clk_core rising edge after rst_core_n rises. desc_ready and cpl_tready
 rise within four clk_core cycles of the release. A descriptor held valid from the first cycle after the release is
@@ -724,9 +732,10 @@ coefficient sets hold their reset values until firmware writes them.
 rst_fab_n alone
 ---------------
 
-While rst_fab_n is low, fab_out_data is 0. The first fab_in_data word captured after the release is the one present at
-the third or fourth clk_fab rising edge after rst_fab_n rises. It appears on fab_out_data after the next clk_fab edge.
-No other port is affected.
+fab_out_data is 0 right after the second clk_fab rising edge after rst_fab_n falls, or the third if the
+synchronizer's first stage goes metastable. Up to that edge the stages pass words on as usual. The first fab_in_data word captured
+after the release is the one present at the third or fourth clk_fab rising edge after rst_fab_n rises. It appears on
+fab_out_data after the next clk_fab edge. No other port is affected.
 
 Resets together
 ---------------
@@ -740,7 +749,7 @@ reset the core finishes its slots if rst_core_n is high.
 Flush
 =====
 
-cmd_flush is set to 1 by rst_core_n. While it is 1, no slot is allocated and cmd_valid is 0. cpl_tready is 1 from the
+cmd_flush is set to 1 by the core reset, at the edge at which cmd_valid falls. While it is 1, no slot is allocated and cmd_valid is 0. cpl_tready is 1 from the
 second cycle after the core leaves reset. Every beat taken during the flush is discarded. It is not counted, not
 checked, and never written to the banks.
 

@@ -580,14 +580,14 @@ on its own falling edge.
 
 The sides pass a turn between them. The full side has the turn while its register full_token equals the hold side's
 hold_token, and the hold side while they differ; each side compares its own token with its synchronized copy of the
-other's. A side that has the turn and whose synchronized hold_req asks for the other source drops its enable and, on
-the same falling edge, passes the turn by changing its token. A passed turn is never taken back: the switch that it
-starts always completes, whatever hold_req does meanwhile. A side turns its enable on only while it has the turn, its
-synchronized hold_req asks for its source and it sees the other side's enable off. A side that receives the turn
-while its hold_req asks for the other source passes it back at once without turning its enable on, so a hold_req
-pulse that only one side saw leaves the core clock on clk_full after a gap without edges. Since a side gives up the
-turn in the same edge that drops its enable, and the other side sees the turn only through two of its own stages, the
-two enables are never on together once the first core reset has ended.
+other's. A side that has the turn and sees the other side's enable off turns its own enable on, whatever its
+synchronized hold_req says. A side whose enable is on and whose synchronized hold_req asks for the other source drops
+its enable and, on the same falling edge, passes the turn by changing its token. A passed turn is never taken back,
+and a side passes it only at a falling edge at which its enable is already on, so every switch that starts completes
+with at least one rising edge of the new source, however hold_req moves meanwhile. A hold_req pulse that only the side
+with the clock saw therefore gives a switch and a switch back, with one cycle of the other clock between them. Since
+a side gives up the turn in the same edge that drops its enable, and the other side sees the turn only through two of
+its own stages, the two enables are never on together once the first core reset has ended.
 
 A core reset forces the hold side off and the full side on by a four-phase handshake (see Switch after a core
 reset). hold_ack is a clk_core register that is 1 when the core side sees, through two synchronizers of its own, the
@@ -656,12 +656,20 @@ simulation without delays. The figure in parentheses allows one more period for 
 Both directions complete within the limit of six clk_hold cycles (120 ns), counted from the edge of hold_req, also
 with one more period for each synchronizer. The extra period is counted for each synchronizer from its own sampling
 edge: a synchronizer resolves a change that came before one of its edges by the second edge after it. A synchronizer
-that missed a change long before its edge would let the hold side take the turn before it sees hold_req, hand it
-back and take it again, which can take up to 140 ns; this needs a resolution time of a whole clock period and is not
-counted. A change of hold_req during a switch does not lengthen it: the switch in
-progress completes, and the side that now has the turn sees the new level of hold_req through a synchronizer that
-has been following hold_req all the while, so the next switch takes no longer than the table counts from the new
-edge. Both oscillators must run during a switch.
+that missed a change long before its edge would let the hold side take the turn before it sees hold_req, give one
+clk_hold cycle and hand the turn back until it sees hold_req. This needs a resolution time of a whole clock period
+and is not counted. Both oscillators must run during a switch.
+
+A change of hold_req during a switch does not stop it: the switch in progress completes, and the side that now has
+the turn sees the new level of hold_req through a synchronizer that has been following hold_req all the while. When
+hold_req returns to its old level before a switch to clk_hold has completed, the hold side gives one clk_hold cycle
+and passes the turn at the next falling edge, and the switch back to clk_full completes at most 116.8 ns after the
+edge of hold_req that asked for it (153.8 ns with one more period for each synchronizer). Every gap in the core clock
+is the gap of one switch, so for any waveform of hold_req the core clock has no gap longer than 64 ns (85 ns), and
+two consecutive intervals between its rising edges together last at most 100 ns (130 ns): a switch to clk_hold and a
+switch back. A core reset that the hold side sees just before it would turn its enable on turns that switch into the
+forced switch to clk_full, whose gap is then at most 80 ns (108 ns). hold_ack follows each switch, so a switch to
+clk_hold with one clk_hold cycle before the switch back can raise hold_ack for one clk_core cycle.
 
 Switch after a core reset
 -------------------------
@@ -786,9 +794,8 @@ Data never crosses between clk_fab and the other clocks. The only asynchronous c
 through a two-stage synchronizer (``dre_sync`` or ``dre_reset_sync``):
 
 * hold_req, into each side of the clock switch,
-* the release of rst_core_n into the core and of rst_fab_n into the fabric stages,
-* both edges of rst_core_n into the hold side of the clock switch and into STATUS.CORE_RESET, which has its own
-  synchronizer because the core reset is asserted without a clock and may not reach a register's data input,
+* both edges of rst_core_n into the core, into STATUS.CORE_RESET and into the hold side of the clock switch,
+* both edges of rst_fab_n into the fabric stages,
 * both edges of rst_cfg_n into clk_core,
 * the enables, the turn tokens and the forcing handshake between the sides of the clock switch, and the enables
   into the core side, which drives hold_ack.
@@ -802,15 +809,17 @@ Resets
 Reset behaviour
 ---------------
 
-Each reset is asserted at an asynchronous input and released through a synchronizer in the clock domain that it
-clears. No port accepts a transfer while the logic behind it is in reset.
+Each reset comes from an asynchronous input and is both asserted and released through a two-stage synchronizer in
+the clock domain that it clears, so every register that it clears changes only after an edge of its own clock, and
+the ports and the registers that other clocks sample never change between edges. No port accepts a transfer while
+the logic behind it is in reset.
 
 rst_core_n clears the core, the sequencer, the slots, the output buffer and the event counters, and resets the core
-copy of the member table to the reset table. The core reset is asserted at once and released at the second clk_core
-rising edge after rst_core_n rises. rst_core_n also forces the clock switch to clk_full through the switch's own
-synchronizers in clk_hold and clk_full, so clk_core and clk_cfg keep running through a core reset. After the release
-the switch follows hold_req again once the forcing handshake has ended (see Switch after a core reset). The core leaves reset with the
-flush request raised, as described below.
+copy of the member table to the reset table. The core reset is asserted at the second clk_core rising edge after
+rst_core_n falls and released at the second after it rises. rst_core_n also forces the clock switch to clk_full
+through the switch's own synchronizers in clk_hold and clk_full, so clk_core and clk_cfg keep running through a core
+reset. After the release the switch follows hold_req again once the forcing handshake has ended (see Switch after a
+core reset). The core leaves reset with the flush request raised, as described below.
 
 rst_cfg_n restores the registers to their reset values and clears CTRL.ENABLE. It is not applied to the register
 block directly. It is synchronized into clk_core as cfg_req_n, which falls at the second clk_core rising edge after
@@ -826,7 +835,8 @@ clk_cfg edge meets either edge of the register block reset.
 In each of these sequences, a first synchronizer stage that goes metastable moves the later steps one clk_core edge
 later.
 
-rst_fab_n clears the two fabric stages, which then hold zero.
+rst_fab_n clears the two fabric stages, which then hold zero, from the second clk_fab rising edge after it falls until
+the second after it rises.
 
 Registers without reset
 -----------------------
@@ -837,7 +847,7 @@ register block. Every flip-flop of the kit has a reset pin, so these resets cost
 
 * the registers of the clock switch, which a core reset reaches through their synchronizers,
 * cfg_hold, cfg_rst_n_int and cfg_toggle, which follow the synchronized rst_cfg_n and must not depend on rst_core_n,
-* the stages of the ``dre_sync`` synchronizers,
+* the stages of the ``dre_sync`` and ``dre_reset_sync`` synchronizers,
 * data registers that are read only under a valid flag: the descriptor input register and queue, the data of the
   completion head and skid entry, and the address and data holding registers of the register block.
 
@@ -848,33 +858,35 @@ Each reset must stay low long enough to clear every clock, pipeline and handshak
 clock that it must clear. Each synchronizer term counts two periods of its clock.
 
 rst_core_n must reach the switch through its clk_hold synchronizer, let the forced switch to clk_full complete, and
-let STATUS.CORE_RESET and the core reset synchronizer see the reset on clk_full before the release. The switch's
-forcing handshake itself completes for a reset of any length.
+let the core reset synchronizer and STATUS.CORE_RESET take the reset on clk_full before the release. Once the hold
+side sees the reset, hold_req no longer moves the switch, so the terms hold for any waveform of hold_req. The
+switch's forcing handshake itself completes for a reset of any length.
 
 ====================================================================  ==========================  =======
 Step                                                                  Clock                       Time
 ====================================================================  ==========================  =======
 hold side of the switch sees the reset, 2 stages                      clk_hold, 20 ns             40 ns
 forced switch to clk_full completes, at most 6 clk_hold cycles        clk_hold, 20 ns             120 ns
-core reset synchronizers see the reset, 2 stages                      clk_core, slowest 20 ns     40 ns
+core reset synchronizers take the reset, 2 stages                     clk_core, slowest 20 ns     40 ns
 minimum low time of rst_core_n                                                                    200 ns
 ====================================================================  ==========================  =======
 
-rst_cfg_n is sampled by clk_core, which can pause during a clock switch. The register block must be in reset before
-rst_cfg_n rises, so that a master that starts an access right after the release never meets a block that has yet to be
-reset.
+rst_cfg_n is sampled by clk_core, which pauses in every clock switch, and hold_req can start a switch at any time.
+The register block is reset at the fourth clk_core rising edge after rst_cfg_n falls, and must be in reset before
+rst_cfg_n rises, so that a master that starts an access right after the release never meets a block that has yet to
+be reset. Two consecutive intervals between clk_core rising edges last at most 130 ns under any waveform of hold_req,
+a switch to clk_hold and one back with one more period for each synchronizer (see Switch time).
 
 ====================================================================  ==========================  =======
 Step                                                                  Clock                       Time
 ====================================================================  ==========================  =======
-clock switch in progress, no clk_core edge, at most 6 cycles          clk_hold, 20 ns             120 ns
-synchronizer into clk_core, 2 stages                                  clk_core, slowest 20 ns     40 ns
-hand-off to the register block, 2 cycles                              clk_core, slowest 20 ns     40 ns
-minimum low time of rst_cfg_n                                                                     200 ns
+synchronizer into clk_core, 2 stages, a switch each way               clk_core                    130 ns
+hand-off to the register block, 2 cycles, a switch each way           clk_core                    130 ns
+minimum low time of rst_cfg_n                                                                     260 ns
 ====================================================================  ==========================  =======
 
-rst_fab_n clears the fabric stages at its assertion and is released through a two-stage synchronizer on clk_fab. No
-switch term applies, so one more clk_fab period is added for the arbitrary phase of the pulse against the clock.
+rst_fab_n is asserted and released through a two-stage synchronizer on clk_fab. No switch term applies, so one more
+clk_fab period is added for the arbitrary phase of the pulse against the clock.
 
 ====================================================================  ==========================  =======
 Step                                                                  Clock                       Time
@@ -884,9 +896,10 @@ phase of the pulse against clk_fab                                    clk_fab, 1
 minimum low time of rst_fab_n                                                                     30 ns
 ====================================================================  ==========================  =======
 
-In the two core terms, the bound of six clk_hold cycles on a switch is almost two periods longer than the longest gap
-without a clk_core edge (about 85 ns), which covers the phase of the pulse there. The minimum lengths hold in the full
-and hold modes, with clk_full and clk_hold both running.
+For rst_core_n, the bound of six clk_hold cycles on the forced switch is almost two periods longer than the longest
+gap without a clk_core edge (85 ns), which covers the phase of the pulse there. For rst_cfg_n, the phase of the pulse
+is part of the first interval. The minimum lengths hold in the full and hold modes, with clk_full and clk_hold both
+running.
 
 Flush handshake
 ---------------
@@ -1196,8 +1209,8 @@ one stage of each pair without a clock. The builder takes each leaf buffer's inp
 it high on the tree, so the balancing step adds delay cells after each leaf buffer until the pair lies within half a
 cell of its tree's register mean. Without them the pairs arrived 0.6 to 0.8 ns ahead of the mean in the layout of
 runs record signoff-7, for 0.961 ns of core skew at slow. The tree stage stops if any synchronizer's stages are on different nets, and the clock report checks
-the same on the final layout. While the tree is built the registers and the cells that hang on a tree lose their
-dont_touch mark, and they get it back afterwards.
+the same on the final layout. While the tree is built the switch's enable registers, the clk_cfg gate and the
+clk_core_out buffer lose their dont_touch mark, and they get it back afterwards.
 
 A fixed sg13g2_buf_16 beside the core test multiplexer drives the core trunk. Without it the tree builder moved the
 root buffer to the middle of the sinks and left the small multiplexer driving 0.13 pF over 700 um, which cost about
