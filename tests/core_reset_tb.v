@@ -7,7 +7,7 @@ module core_reset_tb;
   localparam real FAB_PERIOD = 10.0;
   localparam real MIN_PHASE = 4.25;
   localparam real CORE_RESET = 200.0;
-  localparam real CFG_RESET = 200.0;
+  localparam real CFG_RESET = 260.0;
   localparam real FAB_RESET = 30.0;
   localparam integer PHASES = 20;
   localparam integer GLITCHES = 200;

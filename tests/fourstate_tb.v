@@ -7,7 +7,7 @@ module fourstate_tb;
   localparam real FAB_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam real CORE_RESET = 200.0;
-  localparam real CFG_RESET = 200.0;
+  localparam real CFG_RESET = 260.0;
   localparam real FAB_RESET = 30.0;
   localparam real WATCH = 2400.0;
 

@@ -11,7 +11,7 @@ module switch_tb;
   localparam real MIN_PHASE = 4.25;
   localparam real MAX_COMPLETION = 6.0 * HOLD_PERIOD;
   localparam real CORE_RESET = 200.0;
-  localparam real CFG_RESET = 200.0;
+  localparam real CFG_RESET = 260.0;
   localparam real FAB_RESET = 30.0;
   localparam real SETTLE = 600.0;
   localparam integer LONGEST_PULSE = 150;
