@@ -9,6 +9,7 @@ cycles per sector, the drain latency of 7 cycles, about 1.9 ns of slack on the S
 early SRAM clock, and a static drop well under 3% at about 100 mW. It found faults 1 to 9. A second review of the
 revised plan found faults 10 to 13. A review of the signed-off layout found fault 14, and a review and a Murphi model of the clock switch
 that fixes it found faults 15 and 16. The worst paths of two layouts of that design gave fault 17. A review of release 1.0's hand-off found faults 18 to 23.
+Faults 25 to 27 were found in release 1.1.
 Every fault below except faults 16, 21 and 23 is fixed in the Crocus-DRE specification. Fault 16 is kept as a stated
 limitation, and faults 21 and 23 stay open.
 
@@ -268,3 +269,39 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
        the integration notes a hold margin on the block's outputs.
      - scripts/check_views_arcs.tcl with scripts/views_arcs_table.py, Liberty against flat timing at three
        corners.
+   * - 25
+     - A side of the clock switch that received the turn while its synchronized hold_req asked for the other source
+       passed it straight back without turning its enable on. While hold_req changed faster than the turn crossed,
+       neither enable came on: with hold_req toggling every 30 ns the core clock had no edge for 870 ns, and a 210 ns
+       rst_cfg_n inside that time never reached the register block. A pulse and a new rise 37 ns later stopped it for
+       111 ns.
+     - serious
+     - A side that has the turn and sees the other enable off turns its enable on whatever hold_req says, and passes
+       the turn only at a falling edge at which its enable is on, so every started switch ends with a rising edge of
+       the new source and every gap of the core clock is one switch's. Two consecutive intervals between core clock
+       edges can then last 130 ns with metastability (a switch each way), so rst_cfg_n's minimum, four clk_core
+       edges, is 260 ns.
+     - bench run switch: a pulse and a new rise, 264 pulse and rise combinations, a 30 ns toggle train and the
+       train with rst_cfg_n low for 260 ns; no interval between clk_core_out edges over 85 ns in any run (failed on
+       the RTL of release 1.1). Murphi model clock_switch, invariants "switch completes" and "forced switch
+       completes".
+   * - 26
+     - The core reset was asserted without a clock and cleared the registers that drive recon_*, cmd_*, desc_ready
+       and cpl_tready, and the STATUS, IRQ_STATUS and counter registers that clk_cfg samples, at an arbitrary time
+       through its buffer tree. A neighbour sampling at that moment could take recon_tvalid and recon_tlast with a
+       partly cleared word, or cmd_valid with cmd_flush, and a read could return a mix of old and reset bits.
+       rst_fab_n did the same to fab_out_data.
+     - serious
+     - Both resets are asserted and released through two-stage synchronizers without an asynchronous clear, so
+       every cleared register changes after an edge of its own clock. The registers that reach an output or a
+       clk_cfg register get their own reset branch from the synchronizer, so that the paths through their clear
+       pins fit in the cycle.
+     - bench runs resets and fabric (every output on clk_core, clk_cfg and clk_fab changes only at a rising edge of
+       its clock; reads whose data is taken at the first clk_cfg edge after the fall; failed on the RTL of release
+       1.1); own check scripts/reset_paths.tcl at three corners in the full and hold modes, with clear arcs on.
+   * - 27
+     - The tree stage lifted the dont_touch mark from every register and gave it back only to the clk_cfg gate and
+       the clk_core_out buffer, so the switch's enable registers stayed unmarked after the tree.
+     - low
+     - The tree stage marks the registers that drive the switch's gating NANDs again.
+     - the tree stage stops if either NAND is not driven by one register.

@@ -92,3 +92,12 @@ scheme = "synchroniser"
 from = ["u_switch.en_full", "u_switch.en_hold", "u_switch.full_token", "u_switch.hold_token", "u_switch.hold_force_req", "u_switch.full_force_ack"]
 reason = "each side sees the other's enable, turn token and forcing handshake through two stages in its own clock before its own enable rises"
 
+
+# the two faults of release 1.1's clock switch and resets, planted back
+[[fault]]
+patch = "tests/faults/switch_turn_passed_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_asserted_at_once.patch"
+fails = "bench"
