@@ -61,19 +61,79 @@ if {[llength $moved] == 0} {
   utl::error FLW 73 "No register on the core reset tree reaches an output or clk_cfg."
 }
 
-# the branch: one buffer beside the synchronizer, buffered further by the
-# repair after placement
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] core_port_reset_buffer]
-set branch [odb::dbNet_create $block core_port_rst_n]
-[$buffer findITerm A] connect $root
-[$buffer findITerm X] connect $branch
-foreach iterm $moved {
-  $iterm disconnect
-  $iterm connect $branch
+# the branch
+# A tree built here by halving the sinks' spread, at most eight loads a
+# buffer. Left to the repair after placement, the net became a chain of weak
+# buffers 3.7 ns deep.
+proc reset_group_location {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  set count [llength $items]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
-set location [$last_stage getLocation]
-$buffer setLocation [lindex $location 0] [lindex $location 1]
-$buffer setPlacementStatus PLACED
+
+# items are {object x y}; groups of at most eight, split along the wider side
+proc reset_split {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [reset_split [lrange $sorted 0 [expr {$half - 1}]]] [reset_split [lrange $sorted $half end]]]
+}
+
+set level_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set items {}
+foreach iterm $moved {
+  set location [[$iterm getInst] getLocation]
+  lappend items [list $iterm [lindex $location 0] [lindex $location 1]]
+}
+set level 0
+set count 0
+while {1} {
+  set groups [reset_split $items]
+  set top [expr {[llength $groups] == 1}]
+  set cell [expr {$top ? "sg13g2_buf_16" : [lindex $level_cells [expr {min($level, 2)}]]}]
+  set next {}
+  foreach group $groups {
+    set name [expr {$top ? "core_port_reset_buffer" : "core_port_reset_buffer_${level}_$count"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block [expr {$top ? "core_port_rst_n" : "core_port_rst_n_${level}_$count"}]]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set load [lindex $item 0]
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    if {$top} {
+      set location [$last_stage getLocation]
+    } else {
+      set location [reset_group_location $group]
+    }
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] {*}$location]
+    incr count
+  }
+  if {$top} {
+    [$buffer findITerm A] connect $root
+    break
+  }
+  set items $next
+  incr level
+}
+
+# a stronger last stage for the two trees
+$last_stage swapMaster [[ord::get_db] findMaster sg13g2_dfrbpq_2]
 
 # buffers of the old tree left without loads
 set removed 0
@@ -97,4 +157,4 @@ while {$again} {
     break
   }
 }
-utl::info FLW 74 "Core reset: [llength $moved] port and register-bus registers on core_port_rst_n, [expr {[dict size $reset_pins] - [llength $moved]}] on the main tree, $removed empty buffers removed."
+utl::info FLW 74 "Core reset: [llength $moved] port and register-bus registers on core_port_rst_n behind $count buffers in [expr {$level + 1}] levels, [expr {[dict size $reset_pins] - [llength $moved]}] on the main tree, $removed empty buffers removed."
