@@ -1258,6 +1258,18 @@ port registers from the mean arrival              within 0.5 ns
 ================================================  ==========================================
 
 
+Reset trees
+-----------
+
+The core reset reaches about 5,200 registers through the tree that the repair after placement builds. About 340
+registers reach an output port or a register on clk_cfg, and they change through their clear pins in the cycle after
+the synchronizer's edge, which static timing follows only on request. After global placement they move to a branch of
+their own: the sinks are halved along the wider side of their spread down to eight a buffer, in three levels of
+sg13g2_buf_4, sg13g2_buf_8 and an sg13g2_buf_16 beside the synchronizer, whose last stage is sg13g2_dfrbpq_2. The
+project's own checks time these paths, and those from the fabric reset to fab_out_data, with clear arcs on at three
+corners in the full and hold modes.
+
+
 Constraints
 ===========
 
@@ -1495,17 +1507,21 @@ backtoback      full descriptor queue, a new coefficient set and tag on every de
 backpressure    backpressure on every stream, recon_tready low for 40 cycles in a readout
 errors          every descriptor and completion protocol error
 events          events an odd number of cycles apart, counters, causes and interrupt
-resets          each reset alone in mid-traffic and at its minimum length, access in the first cycle after each
+resets          each reset alone in mid-traffic and at its minimum length, access in the first cycle after each,
+                reads whose data is taken at the first clk_cfg edge after rst_core_n falls
 resets_together the resets together at their minimum lengths from a random state, once with hold_req high, and the
                 switch after the core reset
 switch          ten clock switches each way under load, the longest switch and the shortest clk_core_out phases,
-                and hold_req raised with the release of a core reset
+                hold_req raised with the release of a core reset, and hold_req turned back during a switch: a
+                pulse and a new rise, a 30 ns toggle train, and the train across a register reset
 fabric          the fabric stages, two clk_fab cycles, and their reset
 known_answer    fixed vectors for single and double loss with the reset member table
 =============== ====================================================================================================
 
-The project's own scripts cover the scan shift through every chain, a four-state reset simulation, the netlist
-simulation of the clock switch, the floorplan check, pin placement, insertion, skew and clock slew.
+In every run, each output changes only in the time step of a rising edge of its clock, and the core clock has no
+interval over 85 ns between rising edges. The project's own scripts cover the scan shift through every chain, a
+four-state reset simulation, the netlist simulation of the clock switch, the reset paths through the clear pins, the
+floorplan check, pin placement, insertion, skew and clock slew.
 
 
 
