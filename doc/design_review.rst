@@ -207,12 +207,13 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - Every estimate takes wire parasitics scaled to sign-off's slow extraction (measured on release 1.0's layout),
        slew, capacitance, setup and hold are repaired after global routing, and repair before routing buffers every
        net from 75% of its capacitance limit, which covers the SRAM outputs' 64 fF. Not all of it holds: the
-       routed repair still buffered 12 SRAM outputs whose routed load, 48.4 to 61.8 fF, passed that bar (runs
-       record signoff-8; 8 in signoff-7).
+       routed repair still buffered SRAM outputs whose routed load passed that bar (12 in runs record signoff-8,
+       3 in signoff-9) and added hold buffers at fast (55 in signoff-8, 24 in signoff-9).
      - slack on the tree and global-route estimates (own checks), against the routed figures before and after the
-       repair on the routed database and sign-off's (runs records signoff-7 and signoff-8). signoff-8 at slow:
+       repair on the routed database and sign-off's (runs records signoff-7 to signoff-9). signoff-8 at slow:
        +0.202 ns after the tree, +0.205 ns after global route, -0.098 ns routed before the repair (one endpoint,
-       mended by one resize), +0.228 ns at sign-off.
+       mended by one resize), +0.228 ns at sign-off; signoff-9: +0.157, +0.103, +0.216 ns routed before the
+       repair, +0.271 ns after it.
    * - 20
      - The repair on the routed database moved a synchronizer's first stage onto its second stage's clock leaf and
        hung another register where the first stage had been, without a check of that register's new arrival. It
@@ -226,7 +227,7 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - the tree stage stops on a pair on two nets; the clock report checks every synchronizer on the final layout
        (seen to fail on release 1.0's tree stage, four pairs apart) and the core skew. In runs record signoff-8
        (commit 9bf0ee5) the clock report passed 102 of 102 items: 15 of 15 synchronizers on one net, core skew
-       0.437 ns at slow (0.961 ns in signoff-7).
+       0.437 ns at slow (0.961 ns in signoff-7); in signoff-9, 102 of 102 and 0.410 ns.
    * - 21
      - The SRAM clock advance, which the read path and the DIN hold rely on, was set by nothing: the tree builder's
        macro clustering gave 1.4 to 1.7 ns in one tree (runs record clock-tree-1) and 0.78 to 0.87 ns in
@@ -239,7 +240,8 @@ Tests named in the last column are runs of the top-level testbench (bench runs) 
      - clock report, every mode, limits 0.70 to 0.95 ns at slow and 0.30 to 0.45 ns at fast (seen to fail with
        tightened bands). In runs record signoff-7 the branch set to 0.770 ns on the tree's estimates read 0.63 ns
        routed (0.29 ns at fast), and the report failed; with the clock wire calibration, runs record signoff-8 set
-       0.790 ns on estimates and read 0.729 to 0.746 ns routed at slow, 0.326 to 0.336 ns at fast.
+       0.790 ns on estimates and read 0.729 to 0.746 ns routed at slow, 0.326 to 0.336 ns at fast; signoff-9 read
+       0.726 to 0.738 ns and 0.325 to 0.335 ns.
    * - 22
      - Synthesis merged the completion front's read-address register into slice 3's equal copy, so the forwarding
        compare read the address across the macro field: the worst setup path of release 1.0, u_slice3.r_addr[8] to

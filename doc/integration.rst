@@ -99,30 +99,30 @@ models. The hand-off constraints define clk_core_out as a generated clock on its
 clk_scan in shift). The switch netlist simulation with delays from the routed layout reports the shortest phases at
 the switch output, at the core test multiplexer's output, at 27 core registers sampled across the slices, the
 completion front, the readout, the output buffer, the sequencer, the descriptor input, the event counters and the
-switch, at 3 registers of the register block on clk_cfg, and at clk_core_out. On the layout of release 1.1 (runs
-record signoff-8), shortest high / low phase in ns:
+switch, at 3 registers of the register block on clk_cfg, and at clk_core_out. On the layout of release 1.2 (runs
+record signoff-9), shortest high / low phase in ns:
 
 ===========================  =================  =================  =================
 Point                        Slow               Typical            Fast
 ===========================  =================  =================  =================
 full rate
-switch output (limit 4.25)   4.259 / 4.251      4.258 / 4.252      4.256 / 4.254
-core test mux output         4.305 / 4.205      4.291 / 4.219      4.277 / 4.233
-core registers               4.339 / 4.158      4.328 / 4.174      4.295 / 4.210
-register block (clk_cfg)     4.273 / 12.746     4.270 / 12.749     4.271 / 12.748
-clk_core_out                 4.309 / 4.201      4.300 / 4.210      4.283 / 4.227
+switch output (limit 4.25)   4.259 / 4.251      4.255 / 4.255      4.256 / 4.254
+core test mux output         4.307 / 4.203      4.287 / 4.223      4.278 / 4.232
+core registers               4.344 / 4.155      4.322 / 4.178      4.297 / 4.207
+register block (clk_cfg)     4.271 / 12.748     4.263 / 12.757     4.270 / 12.750
+clk_core_out                 4.317 / 4.193      4.300 / 4.210      4.286 / 4.224
 hold rate
-switch output                9.996 / 10.004     9.996 / 10.004     9.998 / 10.002
-core registers               10.076 / 9.911     10.066 / 9.926     10.037 / 9.958
-clk_core_out                 10.046 / 9.954     10.038 / 9.962     10.025 / 9.975
+switch output                9.995 / 10.005     9.997 / 10.003     9.996 / 10.004
+core registers               10.080 / 9.909     10.064 / 9.926     10.037 / 9.957
+clk_core_out                 10.053 / 9.947     10.042 / 9.958     10.026 / 9.974
 ===========================  =================  =================  =================
 
 On release 1.0's layout (runs record signoff-6) the falling edge reached the core registers 77 to 90 ps later than
 the rising edge at slow, 66 to 73 ps at typical and 40 to 45 ps at fast, about 47 ps of it in the core test
 multiplexer (runs record core-out-phase-1) and the rest in the tree. The per-register spread was not computed for
-release 1.1; its table above gives a like difference between the shortest high and low phases (4.339 and 4.158 ns at
-slow, against 4.337 and 4.160 ns). The 4.25 ns limit is checked at the switch output, which meets it. Behind the multiplexer the core
-registers see a low phase down to 4.158 ns at slow, and this is an open item of the design review (fault 23). The
+releases 1.1 and 1.2; the table above gives a like difference between the shortest high and low phases (4.344 and
+4.155 ns at slow, against 4.337 and 4.160 ns). The 4.25 ns limit is checked at the switch output, which meets it. Behind the multiplexer the core
+registers see a low phase down to 4.155 ns at slow, and this is an open item of the design review (fault 23). The
 register pins and clk_core_out are reported without a limit, so the neighbours' minimum pulse widths must be checked against them. During a switch clk_core_out pauses with the
 core clock, for up to about 85 ns.
 

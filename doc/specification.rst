@@ -612,8 +612,8 @@ for duty-cycle distortion on the whole path from the port to the switch output. 
 slower than it falls, and a NAND falls slower than it rises, which with equal cells took about 16 ps from the high
 phase. The larger second inverter and the small output NAND, with the full side on its slower input, give that back:
 static timing of the placed stage leaves about 1 ps of distortion at each corner, and the switch netlist simulation
-with delays from the routed layout gives shortest phases of 4.250 ns or more at slow, typical and fast (runs record
-signoff-6). The hold side uses the same cells.
+with delays from the routed layout gives shortest phases of 4.251 ns or more at slow, typical and fast (runs record
+signoff-9). The hold side uses the same cells.
 
 The enable registers drive their NANDs directly. An enable changes one clock-to-output delay after the falling edge of
 its clock, which must be later than the same falling edge reaches the NAND through the two inverters. The clock gating
@@ -1576,8 +1576,8 @@ Targets
 =======
 
 Each target below is measured by the check or run named beside it. The measured figures are given in the table of
-targets and results in the README and in the run records: for the layout of release 1.0 in runs record
-signoff-6, and for the outline, grid and pins, which the later changes left as they were, also in runs record
+targets and results in the README and in the run records: for the layout of release 1.2 in runs record
+signoff-9, and for the outline, grid and pins, which the later changes left as they were, also in runs record
 signoff-4. Figures from the testbench come from RTL simulation without delays, and sign-off records them with the
 layout figures.
 
@@ -1636,7 +1636,7 @@ layout figures.
    * - clk_core_out delay from the switch output, and its shortest phases at slow, typical and fast
      - reported without a limit
      - hand-off timing models by mode and corner; runs record core-out-phase-1; switch netlist simulation in runs
-       record signoff-6
+       record signoff-9
    * - shortest switched clock phase, RTL
      - at least 4.25 ns
      - bench run switch
