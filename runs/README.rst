@@ -41,6 +41,9 @@ flow-726ca56      726ca56  signoff timing, stopped -0.022  -0.052  +0.073   0   
 signoff-7         7f0649b  signoff run, FAIL       +0.266  0.0     +0.073   0         n/a      n/a
 signoff-8         9bf0ee5  signoff run, PASS       +0.228  0.0     +0.036   0         0        0.823
 release-3         9bf0ee5  release run, PASS       +0.228  0.0     +0.036   0         0        0.823
+flow-043844b      043844b  GDS, flow only          +0.140  0.0     +0.054   0         n/a      n/a
+signoff-9         0a9e4b7  signoff run, PASS       +0.271  0.0     +0.037   0         0        0.823
+release-4         0a9e4b7  release run, PASS       +0.271  0.0     +0.037   0         0        0.823
 ================  =======  ======================  ======  ======  =======  ========  =======  ========
 
 Records: placement-1.rst, global-route-1.rst, clock-tree-1.rst, clock-tree-2.rst, global-route-2.rst,
@@ -52,7 +55,10 @@ Liberty against flat timing), kit-views-1.rst (release 1.0's layout read with th
 flow-726ca56.rst (closure before routing: the correlation from the tree to signoff, and the routed repair's pin swaps),
 signoff-7.rst (release 1.1 candidate: antenna and clock report failures; layout-signoff-7.png), signoff-8.rst (release 1.1;
 layout-signoff-8.png), release-3.rst, views-3.rst (the views of release 1.1 read back: earliest output
-times of the Liberty models against flat timing)
+times of the Liberty models against flat timing), switch-reset-1.rst (the clock switch with hold_req turned back and
+the resets asserted at clock edges, before and after the mends, and the reset paths through the clear pins on the
+tree stages of 043844b, af613ba and c9b9f5a and on the routed layout of flow-043844b, which has no port reset
+branch), signoff-9.rst (release 1.2; layout-signoff-9.png), release-4.rst
 (screen runs: the density screens by a hook on commit 021e5ba; slack is setup after the clock tree). For detailed-route-1 and detailed-route-2 the DRC
 column gives the detailed router's own violation count after iteration 1; for detailed-route-3 the router's count at
 the end of the route stage, and for signoff-2 to signoff-4 the markers of the kit's deck (M2.d, M3.d, M4.d, M2.b, M2.a).
