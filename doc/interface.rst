@@ -875,7 +875,8 @@ Fabric bus
 
 The fabric bus is a two-stage pipeline on clk_fab with no handshake. The fab_in_data value sampled at clk_fab rising
 edge n is on fab_out_data from edge n + 1 to edge n + 2, so the next stage takes it at edge n + 2. No bit of the bus
-is used by the engine, and the bus does not interact with any other port. While rst_fab_n is low the stages hold 0.
+is used by the engine, and the bus does not interact with any other port. During a fabric reset the stages hold 0, as
+given in rst_fab_n alone.
 
 
 Test ports
